@@ -794,6 +794,10 @@ module stacker_tb;
     hresetn = 1'b1;
     #(10.0 + real'(random_below(20000)) / 1000.0);
     both_resets();
+    // The design's assertions judge it only from its first reset on: before it, a lane's rst_n is
+    // the power-up value of the top's lane reset flop, which arms the lane's bus check over
+    // random top registers (gate-level runs from random starts, seeds 7 and 11).
+    $asserton;
     load_case(case_name);
     if (samples == 0) return;
     blocks = replay_blocks < samples ? replay_blocks : samples - 1;
@@ -1169,6 +1173,8 @@ module stacker_tb;
     rst_n = test == "reset_both";
     hresetn = test == "reset_both";
     case_name = test;
+    // the run that starts with both resets released turns the assertions on after its first reset
+    if (test == "reset_both") $assertoff;
     if ($value$plusargs("case=%s", text)) case_name = text;
     else if (test == "reset_datapath" || test == "reset_both" || test == "sync") case_name = "impulse";
     else if (test == "reset_ahb") case_name = "calibration";
