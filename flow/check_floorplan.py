@@ -101,7 +101,11 @@ if level == "stacker":
     rams = [inst for inst in block.getInsts() if inst.getMaster().getName() in ("fakeram_256x64", "fakeregfile_128x64")]
     check(len(lanes) == 8 and len(rams) == 8, f"{len(lanes)} lanes and {len(rams)} RAMs")
     check(all(inst.getOrient() == "R0" for inst in lanes), "lanes placed R0")
-    check(all(inst.getBBox().yMax() == core.yMax() for inst in lanes), "lanes in one row on the core's north edge")
+    # one row under the north edge: the rows between the lanes and the core's north edge hold only
+    # the stream ports' buffers, so the lanes end 4.32 um (16 rows) under it
+    port_rows = round(4.32 * block.getDbUnitsPerMicron())
+    check(all(inst.getBBox().yMax() == core.yMax() - port_rows for inst in lanes),
+          "lanes in one row, 16 port rows under the core's north edge")
     check([inst.getName() for inst in lanes] == [f"u_lane{index}" for index in range(8)], "lane 0 west, then in order")
     check(all(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for inst in lanes + rams), "macros fixed")
 

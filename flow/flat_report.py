@@ -826,7 +826,8 @@ def figure(results, corner, clock, region):
 
 def write_targets(path, results, targets):
     text = ["Clock targets from flat timing in functional mode (ps). A pin's latency is the midpoint",
-            "of the early and late arrival of its active clock edge.", ""]
+            "of the early and late arrival of its active clock edge. clk_f leaves out its two divider",
+            "flops and the 50 DAC port registers, which are clocked early by design.", ""]
     text += targets
     text += ["", "clock     flops       corner    pins       min       max      mean      skew"]
     for corner in ("SS", "FF"):

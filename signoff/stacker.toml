@@ -85,3 +85,12 @@ name = ["ant_*", "mon_*", "h*", "rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The DAC port is timed against the clk_f pin, not against the mean clock arrival, and its 48 data
+# registers, the dac_frame register (merged by synthesis with u_clocks/quarter[1], whose next state
+# it shares) and the dac_sync capture register sit on leaves of their own near the pins, about
+# 60 ps before the other clk_f registers (gearbox and reset logic), so that the port meets its
+# 284 ps for insertion, clock-to-output and wire.
+[[timing.offset]]
+name = ["u_gearbox/dac_data*", "u_clocks/quarter[1]*", "u_clocks/sync_captured*"]
+reason = "DAC port registers clocked early on their own clk_f leaves for the port's timing against the clk_f pin"

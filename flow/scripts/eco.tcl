@@ -46,12 +46,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+if {$mode eq "func" && $level eq "lane"} {
+  # hold margin on the crossings between the lane's two clocks
+  # The top brings clk_h and clk_q from two dividers, so their trees share nothing after the
+  # clk_f mux. Flat timing of the second top pass found the lane's crossing holds 30 to 36 ps
+  # worse at FF than in the lane alone, with the SDC's 45 ps of crossing uncertainty in both
+  # (the 5% derates on about 250 ps of unshared top tree), before the spread of the lane pins.
+  # The crossings are repaired here to 55 ps under the SDC's uncertainty, which leaves about
+  # 20 ps for the mismatch of a lane's two pins; sign-off of the lane reads its own SDC.
+  set_clock_uncertainty -hold 95 -from [get_clocks clk_h] -to [get_clocks clk_q]
+  set_clock_uncertainty -hold 95 -from [get_clocks clk_q] -to [get_clocks clk_h]
+  lassign [worst] setup hold
+  puts [format "eco: func with the crossing margin, setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
 if {$mode eq "func"} {
   # scan enable and test mode trees
   # Both are constant in every mode, so no earlier repair saw their nets, and each drove every
   # scan flop from one port buffer. Their case analysis is lifted while repair_design buffers them.
+  # The nets that this repair splits have no parasitics until they are routed, so it keeps a fifth
+  # of the limit in hand: the top's repaired nets came out of the second pass up to 60% over the
+  # slew limit, and the lane's scan-enable pins up to 8% over once its hold buffers were routed.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
   # clock leaves that span more than 60 um get the largest buffer
@@ -75,8 +92,10 @@ if {$mode eq "func"} {
       puts [format "eco: [$driver getName] upsized for a leaf of %.0f um" $span]
     }
   }
+  # The lane's final extraction read one stream input's hold 12 ps below this session's figure
+  # after its third ECO, so the lane repairs hold to 20 ps here.
   if {$setup < 0 || $hold < 0} {
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    repair_timing -hold -hold_margin [expr {$level eq "lane" ? 20 : 5}] -max_buffer_percent 5
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
 } else {
@@ -142,5 +161,37 @@ if {!$unrouted} {
   exit
 }
 
-detailed_route -output_drc build/$level/5_eco_drc.rpt -droute_end_iter [expr {$level eq "lane" ? 64 : 30}] -verbose 1
+set route_options [list -output_drc build/$level/5_eco_drc.rpt -droute_end_iter [expr {$level eq "lane" ? 64 : 30}] -verbose 1]
+detailed_route {*}$route_options
+
+# nets that the router left with violations lose their wires and are routed again
+# In the second top pass one net at a lane's west edge kept a short into the lane and the supply
+# straps through every iteration of the reroute.
+proc violating_nets {report} {
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+foreach round {1 2} {
+  set names [violating_nets build/$level/5_eco_drc.rpt]
+  if {![llength $names]} break
+  puts "eco: round $round, [llength $names] nets with violations routed again: $names"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental {*}[lrange $congestion 2 end]
+  detailed_route {*}$route_options
+}
 write_db build/$level/5_eco.odb

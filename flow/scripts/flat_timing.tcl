@@ -134,6 +134,21 @@ if {[llength $dividers] != 2} {
 }
 set divider_names [lmap cell $dividers {get_full_name $cell}]
 
+# The 50 DAC port registers (48 data, dac_frame, which synthesis merged into u_clocks/quarter[1],
+# and the dac_sync capture) sit on early clk_f leaves of their own, for the port's timing against
+# the clk_f pin, as sign-off's [[timing.offset]] lists them. They are left out of clk_f's skew
+# with the dividers, and counted on their own.
+set dac_port {}
+foreach cell [get_cells -quiet {u_gearbox/dac_data* u_clocks/quarter* u_clocks/sync_captured*}] {
+  if {[regexp {^u_gearbox/dac_data|^u_clocks/quarter\\?\[1|^u_clocks/sync_captured} [get_full_name $cell]]} {
+    lappend dac_port $cell
+  }
+}
+if {[llength $dac_port] != 50} {
+  error "flat timing: [llength $dac_port] DAC port registers found, expected 50"
+}
+set divider_names [concat $divider_names [lmap cell $dac_port {get_full_name $cell}]]
+
 set lane_pattern "^([join [lmap name $lane_names {string map {. \\.} $name}] |])/"
 set unclocked [dict create top 0 lanes 0]
 set unclocked_names {}

@@ -41,6 +41,7 @@ if {$level eq "lane"} {
   global_placement -timing_driven -routability_driven -density $density
   place_dac_port
   place_clock_logic
+  place_port_buffers
 }
 estimate_parasitics -placement
 

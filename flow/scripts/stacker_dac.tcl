@@ -1,3 +1,4 @@
+# the top's clk_f logic and DAC port beside the clk_f pin
 # DAC port registers beside their pins
 # The port leaves 284 ps for insertion, clock-to-output and wire against the clk_f pin, so the
 # registers on dac_data, dac_frame and dac_sync and the cells between them and their pins are
@@ -93,5 +94,41 @@ proc place_clock_logic {} {
     }
   }
   puts "clocks: $count cells of u_clocks at the clk_f pin"
+  detailed_placement
+}
+
+# stream port buffers
+# Each stream input's buffer goes into the port rows under its pin, so that both its nets are a
+# few um long. The stream outputs (tready) are driven from registers south of the lanes, so their
+# buffers stand beside those registers and drive the 180 um over the lane themselves.
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_north [[$block getCoreArea] yMax]
+  set die_north [[$block getDieArea] yMax]
+  set inputs 0
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    set net [$bterm getNet]
+    if {[$box yMax] != $die_north || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$bterm getIoType] eq "INPUT" && [regexp {^input\d+$} [$inst getName]]} {
+        set x [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}]
+        $inst setLocation $x [expr {$core_north - round((1 + $inputs % 4) * 0.27 * $dbu)}]
+        incr inputs
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [regexp {^output\d+$} [$inst getName]]} {
+        set driver [[[$inst findITerm A] getNet] getITerms]
+        foreach other $driver {
+          if {[$other isOutputSignal]} {
+            $inst setLocation {*}[[$other getInst] getLocation]
+            incr outputs
+          }
+        }
+      }
+    }
+  }
+  puts "ports: $inputs stream input buffers in the port rows, $outputs stream output buffers beside their drivers"
   detailed_placement
 }

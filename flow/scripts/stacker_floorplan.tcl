@@ -41,9 +41,16 @@ puts [format "stacker: cells %.1f um2, lane %.3f x %.3f um, channel %.3f um, spi
   $cell_area $lane_width $lane_height [expr {$lane_pitch - $lane_width}] $spine $die_width $die_height \
   [expr {$die_width / $die_height}]]
 
+# port row above the lanes
+# The stream pins stand on the north edge above their lanes, and the lanes fill the spine's height
+# up to the lane row's top. With the core ending there, a top buffer on a stream input could only
+# stand south of the lanes, 180 um from its pin each way, and 359 of them broke the slew limit in
+# the second pass. The core therefore reaches 1.08 um short of the die's north edge, which leaves
+# 16 rows above the lanes for the port buffers and keeps the supply straps clear of the pins.
+set port_rows [expr {floor(($margin_y - 1.0) / 0.27) * 0.27}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height + $port_rows}]]
 source $platform/openRoad/make_tracks.tcl
 
 # routing M2 to M7

@@ -95,8 +95,8 @@ proc sink_position {iterm} {
 
 # Sinks are split at the median of the longer side until each group has at most `size`, which
 # keeps the groups compact and their counts even.
-proc split_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
+proc split_groups {sinks size {span 1e9}} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set points [lmap iterm $sinks {list $iterm {*}[sink_position $iterm]}]
@@ -104,13 +104,16 @@ proc split_groups {sinks size} {
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && max($width, $height) <= $span} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set points [lsort -real -index $index $points]
-  set groups [expr {int(ceil(double([llength $sinks]) / $size))}]
+  set groups [expr {max(2, int(ceil(double([llength $sinks]) / $size)))}]
   set half [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
   set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
   set high [lmap point [lrange $points $half end] {lindex $point 0}]
-  return [concat [split_groups $low $size] [split_groups $high $size]]
+  return [concat [split_groups $low $size $span] [split_groups $high $size $span]]
 }
 
 proc group_centre {group} {
@@ -127,7 +130,7 @@ proc group_centre {group} {
 # one leaf buffer a group, each at its group's centre
 proc add_leaves {prefix master input sinks size} {
   set count 0
-  foreach group [split_groups $sinks $size] {
+  foreach group [split_groups $sinks $size $::leaf_span] {
     lassign [group_centre $group] x y
     set output [add_buffer ${prefix}_leaf_$count $master $x $y $input]
     foreach iterm $group {
@@ -140,6 +143,9 @@ proc add_leaves {prefix master input sinks size} {
 
 set ::clock_nets {}
 set ::leaf_size 24
+# A leaf also spans at most 40 um. In the second pass one clk_f leaf held the u_clocks registers
+# and gearbox registers 120 um away, and broke the 60 ps clock slew limit at TT (85 ps).
+set ::leaf_span 40.0
 # A gate copy is slower than a leaf buffer, so it takes fewer registers.
 set ::gate_size 16
 
@@ -258,19 +264,26 @@ foreach clock {clk_h clk_q} {
 
   # the root stands beside its mux, halfway between the quarters
   set root_out [add_buffer ${clock}_trunk_root $trunk_master $centre_x [expr {$mux_y + 0.81}] $root]
+  # Each quarter feeds its two pair buffers, which drive the top's registers and RAMs, and two
+  # lane-pair buffers beside them, which drive only the taps of two lanes. On a shared pair net the
+  # register branches of the synthesis bank slowed the clk_h taps: routed, lanes 3 to 5 had clk_h
+  # 29 to 38 ps after clk_q. Apart, both clocks reach every lane pin through the same four cells
+  # with the same loads.
   set pairs {}
+  set lane_pairs {}
   foreach quad {0 1} {
     set quad_out [add_buffer ${clock}_trunk_$quad $trunk_master [lindex $quads $quad] $trunk_y $root_out]
     foreach pair {0 1} {
       set index [expr {2 * $quad + $pair}]
       set pair_x [expr {([lindex $taps [expr {2 * $index}]] + [lindex $taps [expr {2 * $index + 1}]]) / 2}]
       lappend pairs [add_buffer ${clock}_trunk_${quad}_$pair $trunk_master $pair_x $trunk_y $quad_out]
+      lappend lane_pairs [add_buffer ${clock}_lanes_${quad}_$pair $trunk_master $pair_x [expr {$trunk_y - 0.54}] $quad_out]
     }
   }
   set clock_taps {}
   foreach lane_index {0 1 2 3 4 5 6 7} {
     lappend clock_taps [add_buffer ${clock}_tap_$lane_index $trunk_master [lindex $taps $lane_index] $trunk_y \
-      [lindex $pairs [expr {$lane_index / 2}]]]
+      [lindex $lane_pairs [expr {$lane_index / 2}]]]
   }
 
   proc nearest_strip {taps x} {
@@ -320,7 +333,7 @@ foreach clock {clk_h clk_q} {
   set leaf_inputs [dict create]
   set leaves 0
   dict for {strip members} $strips {
-    foreach group [split_groups $members $::leaf_size] {
+    foreach group [split_groups $members $::leaf_size $::leaf_span] {
       lassign [group_centre $group] x y
       set inst [odb::dbInst_create $block $leaf_master ${clock}_leaf_$leaves]
       set output [odb::dbNet_create $block ${clock}_leaf_$leaves]
@@ -348,7 +361,7 @@ foreach clock {clk_h clk_q} {
     set test_enable [[$gate findITerm SE] getNet]
     $gate swapMaster $gate_master
     set count 0
-    foreach group [split_groups $registers $::gate_size] {
+    foreach group [split_groups $registers $::gate_size $::leaf_span] {
       lassign [group_centre $group] x y
       if {$count == 0} {
         set copy $gate
@@ -416,8 +429,56 @@ set leaves [add_leaves clk_f_dac $leaf_master $clk_f_trunk $dac_sinks $::leaf_si
 incr leaves [add_leaves clk_f $leaf_master $clk_f_trunk $other_sinks $::leaf_size]
 puts "trunk: clk_f [llength $sinks] sinks, dividers on the mux, $leaves leaf buffers"
 
+# hclk repeaters
+# The hclk mux stands at the hclk pin on the west edge and the AHB registers at 300 to 400 um, so
+# the mux drove 360 um of root wire into the first tree buffer (683 ps of slew in the second pass).
+# The root wire gets a repeater every 80 um or less towards the registers' centre; the tree
+# builder starts from the last one.
+set hclk_root [$block findNet hclk_root]
+set hclk_sinks [take_sinks $hclk_root]
+lassign [group_centre $hclk_sinks] hclk_sink_x hclk_sink_y
+set hclk_mux_out [$hclk_mux findITerm Y]
+lassign [centre [$hclk_mux getBBox]] hclk_mux_x hclk_mux_y
+set steps [expr {int(ceil((abs($hclk_sink_x - $hclk_mux_x) + abs($hclk_sink_y - $hclk_mux_y)) / 80.0))}]
+if {$steps > 1} {
+  $hclk_mux_out disconnect
+  set hclk_net [odb::dbNet_create $block hclk_mux_out]
+  $hclk_net setSigType CLOCK
+  lappend ::clock_nets $hclk_net
+  $hclk_mux_out connect $hclk_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set repeater [odb::dbInst_create $block $trunk_master hclk_repeat_$step]
+    [$repeater findITerm A] connect $hclk_net
+    if {$step == $steps - 1} {
+      set hclk_net $hclk_root
+    } else {
+      set hclk_net [odb::dbNet_create $block hclk_repeat_$step]
+      $hclk_net setSigType CLOCK
+      lappend ::clock_nets $hclk_net
+    }
+    [$repeater findITerm Y] connect $hclk_net
+    set x [expr {$hclk_mux_x + $fraction * ($hclk_sink_x - $hclk_mux_x)}]
+    set y [expr {$hclk_mux_y + $fraction * ($hclk_sink_y - $hclk_mux_y)}]
+    # a repeater that would fall on a RAM goes to the band above the RAMs
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq "lane"} continue
+      set box [$inst getBBox]
+      if {$x > [um [$box xMin]] - 1.0 && $x < [um [$box xMax]] + 1.0 && $y < [um [$box yMax]] + 1.0} {
+        set y [expr {$ram_north + 1.08}]
+      }
+    }
+    place_at $repeater $x $y
+    lappend trunk_insts $repeater
+  }
+}
+foreach iterm $hclk_sinks {
+  $iterm connect $hclk_root
+}
+puts "trunk: hclk root wire in $steps pieces to the registers' centre at [format {%.1f %.1f} $hclk_sink_x $hclk_sink_y] um"
+
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_[fhq]_(trunk|tap)} [$inst getName]] && ![string match *_leaf_* [$inst getName]]} {
+  if {[regexp {^clk_[fhq]_(trunk|tap|lanes)} [$inst getName]] && ![string match *_leaf_* [$inst getName]]} {
     lappend trunk_insts $inst
   }
 }
@@ -460,7 +521,9 @@ clock_tree_synthesis -clk_nets hclk_root -root_buf BUFx16f_ASAP7_75t_L \
 # flop from one port buffer into the routed top (504 ns of slew). Their case analysis is lifted
 # while repair_design buffers them here, so that routing takes the trees in and the ECO after
 # routing has little left to do.
+# Routing made some of these nets longer than the placement estimate (SE pins at up to 380 ps
+# against 320 ps in the second pass), so the repair keeps a fifth of the limit in hand.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
