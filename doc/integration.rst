@@ -8,7 +8,7 @@ These notes give what the block expects from the SoC and what was measured on it
 Runs
 ----
 
-Every figure below names the run that it comes from. The final run of the top has not been done yet, so the top's figures are from the first routed pass (commit b264bde), whose layout was finished from the routed database before its ECO stage. The lane in that layout was signed off at commit be63bf2 and again, with 1,555 fewer shift-mode hold buffers, at commit 24c767d, whose figures are given here. The post-freeze RTL changes described in the interface specification (interface.rst) are not in that layout. A new run replaces the commit in this section and the figures in the tables that name it.
+Every figure below names the run that it comes from. The top's latest run is its third pass (commit 6d22925), with the lane of its third sign-off (commit 6d22925, SIGNOFF PASS); the top is not signed off, with electrical and clocks open (README). The clock insertion table below is from the third pass. The pin table and the DAC port, scan and power figures are still those of the first routed pass (commit b264bde), whose layout had no post-freeze RTL change and was finished from the routed database before its ECO stage; they are replaced when the release run is made. Since then the stream input buffers stand in a row of cells between the lanes and the north edge, under their pins, and the pins themselves have not moved.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +16,15 @@ Every figure below names the run that it comes from. The final run of the top ha
    * - run
      - what it is
      - where its figures come from
-   * - first routed pass (commit b264bde)
-     - top routed, final files made from ``5_route.odb``, with the signed-off lane
-     - ``build/signoff/stacker/report.json`` and its timing reports, ``make flat-timing``, ``make scan-shift``, ``flow/scripts/pin_table.py``
-   * - lane sign-off (commit 24c767d)
-     - lane routed, ECO with the shift-mode D checks disabled, SIGNOFF PASS
+   * - top, third pass (commit 6d22925)
+     - top routed through its ECO stage with the lane of its third sign-off; SIGNOFF FAIL, with electrical (1 slew pin at SS) and clocks (clk_f port skew) open
+     - ``build/signoff/stacker/report.json``, ``make flat-timing`` (``runs/crossings.rst``), ``make four-state scan-shift clock-phase-netlist``
+   * - lane, third sign-off (commit 6d22925)
+     - lane routed, ECO with the crossing margin for flat timing, SIGNOFF PASS
      - ``build/signoff/lane/report.json``
+   * - first routed pass (commit b264bde)
+     - top routed, final files made from ``5_route.odb``, with the lane signed off at commit 24c767d
+     - the pin table, the DAC port slack and the scan and power figures below
 
 Hand-off views
 --------------
@@ -297,7 +300,7 @@ Clocks
 
 The uncertainties are the jitter and margin that the SoC's clock must stay within. The constraints give every clock a 50% duty cycle and no source latency, so the SoC's latency to each pin adds to the insertion figures below. clk_h and clk_q are made inside the block by the dividers and leave it only as the phase of ``dac_frame``, which is high in the clk_f cycle that begins at the edge on which both divided clocks rise.
 
-.. list-table:: Clock insertion from the pin, functional mode, first routed pass (commit b264bde), make flat-timing
+.. list-table:: Clock insertion from the pin, functional mode, third pass (commit 6d22925), make flat-timing
    :header-rows: 1
 
    * - clock
@@ -306,35 +309,37 @@ The uncertainties are the jitter and margin that the SoC's clock must stay withi
      - FF, min to max
      - target at SS
    * - clk_f
-     - top
-     - 73 to 200 ps
-     - 42 to 134 ps
+     - top, without the dividers and the 50 DAC port registers
+     - 80 to 211 ps
+     - 49 to 181 ps
      - 350 ps
    * - clk_h
      - top
-     - 489 to 622 ps
-     - 324 to 426 ps
+     - 375 to 447 ps
+     - 254 to 315 ps
      - 420 ps (missed)
    * - clk_h
      - lanes
-     - 548 to 671 ps
-     - 365 to 475 ps
+     - 462 to 536 ps
+     - 312 to 372 ps
      - 700 ps
    * - clk_q
      - top
-     - 500 to 729 ps
-     - 336 to 478 ps
+     - 375 to 429 ps
+     - 246 to 298 ps
      - 420 ps (missed)
    * - clk_q
      - lanes
-     - 644 to 737 ps
-     - 412 to 488 ps
-     - 700 ps (missed)
+     - 521 to 581 ps
+     - 334 to 388 ps
+     - 700 ps
    * - hclk
      - top
-     - 262 to 279 ps
-     - 182 to 197 ps
+     - 317 to 327 ps
+     - 220 to 230 ps
      -
+
+The DAC port registers clock on leaves of their own, about 60 ps before the other clk_f registers, for the port's timing against the ``clk_f`` pin. hclk's root runs through four repeaters from the ``hclk`` pin on the west edge to the AHB registers.
 
 Resets
 ------
@@ -522,25 +527,28 @@ What was run
      - result
      - run
    * - ``signoff run`` on the lane
-     - SIGNOFF PASS
-     - lane sign-off (commit 24c767d)
+     - SIGNOFF PASS, 27 checks
+     - lane, third sign-off (commit 6d22925)
    * - ``signoff run`` on the top
-     - SIGNOFF FAIL on rtl, structure, crossings, slack, clocks and electrical (runs/signoff-stacker.rst)
-     - first routed pass (commit b264bde)
+     - SIGNOFF FAIL: electrical and clocks open, routing, drc and lvs failed only on their stale pending rows, 24 checks pass (runs/signoff-stacker.rst)
+     - top, third pass (commit 6d22925)
    * - flat timing of both levels (``make flat-timing``), func and shift at SS and FF
-     - 7 of the 24 crossing figures negative, top insertion and skew missed (``crossings.rst``)
-     - first routed pass (commit b264bde)
+     - all 24 crossing figures non-negative; top insertion of clk_h and clk_q and clk_f skew missed (``crossings.rst``)
+     - top, third pass (commit 6d22925)
    * - scan shift through all 18 chains (``make scan-shift``)
-     - 0 failing
-     - first routed pass (commit b264bde)
+     - SCAN SHIFT PASS
+     - top, third pass (commit 6d22925)
+   * - four-state reset simulation (``make four-state``)
+     - pass
+     - top, third pass (commit 6d22925)
    * - clock phase after reset on the final netlists (``make clock-phase-netlist``)
-     - clk_h and clk_q rise in every lane on the clk_f edge of ``dac_frame``, 1,645 frames, 0 errors
-     - first routed pass (commit b264bde)
+     - clk_h and clk_q rise in every lane on the clk_f edge of ``dac_frame``, 6,689 clk_f edges and 1,645 frames, 0 errors
+     - top, third pass (commit 6d22925)
 
 The following were not run:
 
-- the ECO stage of the top, whose reroute did not finish, so the hand-off views carry neither its scan-enable buffer trees nor its timing repairs
-- a layout with the post-freeze RTL changes
+- ``make handoff`` from a clean checkout, and ``make signoff`` from a clean checkout: the third pass was built step by step, with the top's stages up to routing run against the lane's views of its second ECO round and marked current afterwards
+- ``signoff run --release`` on the top
 - the TT corner in flat timing
 - timing of a capture cycle (``test_mode`` 1, ``scan_en`` 0)
 - dynamic IR drop and electromigration limits

@@ -319,7 +319,7 @@ Clock budget
 
 The clk_f domain at the top is small (dividers, gearbox, DAC registers, sync input, reset logic) and is placed beside the clk_f pin. The top's clock distribution is built by ``flow/scripts/stacker_trunk.tcl`` rather than by the tree builder, because the builder balances neither gated branches nor a lane pin against a register, and its trees below the first trunk put three buffer levels under every top register.
 
-clk_h and clk_q are built as a matched pair with the same cells at the same places, 6 um apart. Each leaves its test mux into a root buffer beside the mux, which drives a balanced tree on one row of the spine 10 um below the lanes: two quarters, four pairs and eight taps, one tap under each lane's clock pins. The tap drives its lane's pin and, for clk_q, the RAMs of its strip. The top's registers are split into strips by the nearest tap and, within a strip, into groups of at most 24 by position. Each group has one leaf buffer at its centre, and at most ten leaves hang on a branch buffer that the pair drives, so that a top register sees the same number of stages (root, quarter, pair, branch, leaf) wherever it lies. The clock gate of each tap-adaptation engine is copied once for every group of its registers, and each copy takes a leaf buffer's place. The trunk is routed at the default width, since the global router did not finish with a rule of twice the width and spacing on it. clk_f takes one root buffer beside its mux and one level of leaf buffers, the 50 DAC port registers in leaves of their own, and the two divider flops hang on the mux output. hclk, which is asynchronous and slow, is left to the tree builder.
+clk_h and clk_q are built as a matched pair with the same cells at the same places, 6 um apart. Each leaves its test mux into a root buffer beside the mux, which drives a balanced tree on one row of the spine 10 um below the lanes: two quarters, four pairs and eight taps, one tap under each lane's clock pins. The tap drives its lane's pin and, for clk_q, the RAMs of its strip. The top's registers are split into strips by the nearest tap and, within a strip, into groups of at most 24 by position. Each group has one leaf buffer at its centre, and at most ten leaves hang on a branch buffer that the pair drives, so that a top register sees the same number of stages (root, quarter, pair, branch, leaf) wherever it lies. The clock gate of each tap-adaptation engine is copied once for every group of its registers, and each copy takes a leaf buffer's place. The trunk is routed at the default width, since the global router did not finish with a rule of twice the width and spacing on it. clk_f takes one root buffer beside its mux and one level of leaf buffers, the 50 DAC port registers in leaves of their own, and the two divider flops hang on the mux output. hclk, which is asynchronous and slow, is left to the tree builder, from the last of four repeaters that carry its root from the mux at the west pin to the AHB registers' centre, 80 um apart at most. Each quarter drives its two pair buffers, which carry the register branches and RAM buffers, and two lane-pair buffers beside them, which carry only the taps of two lanes, so that both clocks reach every lane pin through the same four cells with the same loads (at the clock-tree stage of the third pass the eight lane pins of each clock lie within 1.3 ps, clk_q 4 ps after clk_h). A leaf buffer or gate copy takes at most 24 (gate copies 16) registers within 40 um.
 
 .. list-table:: Insertion budget at SS, in ps, with the clock-tree stage's figures at SS and FF
    :header-rows: 1
@@ -389,12 +389,12 @@ The SS figures are those of the clock-tree stage of the top at commit 1ba4550, o
 
 Skew limits are 80 ps per domain at the top and 100 ps across the flops of all eight lanes. The top registers of one domain spread over the leaf and branch loads, about 35 ps for clk_h and 40 ps for clk_q with the gate copies last. The lane pins of one clock match within 15 ps, which leaves 85 ps for each lane's own tree (24 ps for clk_h and 37 ps for clk_q in the lane view). The lane pins are one leaf stage earlier than the top registers, so lane registers clock about 150 ps (clk_h 100 ps, clk_q 200 ps) after the top registers that feed them. The divider inverters are sized up (INVx3), so clk_q, whose inverter also drives the divider logic, reaches its taps within 10 ps of clk_h.
 
-Crossings between clk_f, clk_h and clk_q are timed as ordinary synchronous paths, with no false path or clock group. The unshared clock path of a clk_q to clk_h crossing inside a lane is about 280 ps at SS, so its 5% OCV and the pin mismatch are covered in the lane's constraints by a hold uncertainty of 45 ps between clk_q and clk_h. Lane flops clock about 200 ps after top flops. Top-to-lane buses (``tap_data``, ``tap_sel``, ``cal_data``, ``cfg_addr``, ``cfg_wdata``, ``pil_dwell``) are therefore written with a one-cycle load strobe and held stable for two clk_q cycles either side of it, and every lane flop that captures them is enabled only by that strobe. They carry a multicycle path of setup 2 and hold 2, whose protocol the testbench asserts. The strobes are single-cycle paths. The neighbour nets join flops of two lanes up to 100 ps apart and cannot be buffered in the channel, so the lane constrains the minimum input delay of ``nbr_lo_in`` and ``nbr_hi_in`` to cover that skew and inserts the hold delay itself.
+Crossings between clk_f, clk_h and clk_q are timed as ordinary synchronous paths, with no false path or clock group. The unshared clock path of a clk_q to clk_h crossing inside a lane is about 280 ps at SS, so its 5% OCV and the pin mismatch are covered in the lane's constraints by a hold uncertainty of 45 ps between clk_q and clk_h. Flat timing of the second pass found these crossings 30 to 36 ps worse at FF than the lane alone, beyond that allowance, so the lane's ECO repairs them with 95 ps of uncertainty, which leaves them about 55 ps under the SDC's 45 ps and about 20 ps for the mismatch of a lane's two pins. Lane flops clock about 200 ps after top flops. Top-to-lane buses (``tap_data``, ``tap_sel``, ``cal_data``, ``cfg_addr``, ``cfg_wdata``, ``pil_dwell``) are therefore written with a one-cycle load strobe and held stable for two clk_q cycles either side of it, and every lane flop that captures them is enabled only by that strobe. They carry a multicycle path of setup 2 and hold 2, whose protocol the testbench asserts. The strobes are single-cycle paths. The neighbour nets join flops of two lanes up to 100 ps apart and cannot be buffered in the channel, so the lane constrains the minimum input delay of ``nbr_lo_in`` and ``nbr_hi_in`` to cover that skew and inserts the hold delay itself.
 
 DAC port
 ~~~~~~~~
 
-The DAC port is timed against the clk_f pin. Of the 888.9 ps period, 578 ps belongs to the converter and 26.7 ps is uncertainty, which leaves 284 ps for insertion, clock-to-output and wire. The budget is 5 ps for the pin's driver, 115 ps of insertion, 60 ps of clock-to-output and 40 ps for the output buffer and wire, 231 ps with 5% OCV. The 49 output flops, the sync flop and their buffers are SLVT and lie within 20 um of their pins. ``dac_sync`` takes hold buffers for its zero minimum delay.
+The DAC port is timed against the clk_f pin. Of the 888.9 ps period, 578 ps belongs to the converter and 26.7 ps is uncertainty, which leaves 284 ps for insertion, clock-to-output and wire. The budget is 5 ps for the pin's driver, 115 ps of insertion, 60 ps of clock-to-output and 40 ps for the output buffer and wire, 231 ps with 5% OCV. The 49 output flops, the sync flop and their buffers are SLVT and lie within 20 um of their pins. ``dac_sync`` takes hold buffers for its zero minimum delay. These 50 port registers (synthesis merges ``dac_frame`` with ``u_clocks/quarter[1]``, whose next state it shares) clock on leaves of their own about 60 ps before the gearbox and reset registers, so the sign-off configuration lists them under ``[[timing.offset]]`` and the flat clk_f skew figure leaves them out with the dividers. Placing the gearbox beside them was tried in the third pass and dropped, since its 192 bus wires from the synthesis bank raised the global-route overflow from about 2,000 to 8,995.
 
 Floorplan
 ---------
@@ -409,7 +409,7 @@ The lane's synthesised cells, with each flop counted at the size of its scan flo
 Top
 ~~~
 
-The eight lanes stand R0 in one row along the north edge of the core, lane 0 at the west, at a pitch of 62.208 um (a whole number of M5 tracks and sites), which leaves channels of 10.37 um. The channels are placement blockages. The core is therefore 7 x 62.208 + 51.84 = 487.30 um wide. The spine below the lanes holds the top's own cells and the eight RAMs. Its height is the larger of 55.08 um and the area of the top's cells (9,380 um2 with scan flops, plus 3%, at 58%) and of the RAMs with their keep-outs (5,400 um2) over the core width, which is 45 um, so the spine is 55.08 um. The core is 487.30 x 229.77 um and the die 497.72 x 240.57 um (2.07:1), with the core 5.2 um inside the die.
+The eight lanes stand R0 in one row along the north edge of the core, lane 0 at the west, at a pitch of 62.208 um (a whole number of M5 tracks and sites), which leaves channels of 10.37 um. The channels are placement blockages. The core is therefore 7 x 62.208 + 51.84 = 487.30 um wide. The spine below the lanes holds the top's own cells and the eight RAMs. Its height is the larger of 55.08 um and the area of the top's cells (9,380 um2 with scan flops, plus 3%, at 58%) and of the RAMs with their keep-outs (5,400 um2) over the core width, which is 45 um, so the spine is 55.08 um. The lane row and spine take 487.30 x 229.77 um and the die is 497.72 x 240.57 um (2.07:1). The core is 5.2 um inside the die on the west, south and east, and reaches 1.08 um short of the north edge: the 16 rows above the lanes (8 after the lanes' 2 um halo) hold only the stream inputs' port buffers, under their pins. With the core ending at the lanes, as planned first, such a buffer could stand only south of the lanes, 180 um from its pin each way, and 359 of them broke the slew limit in the second pass; a port joined straight to its lane pin fails the sign-off's rule of a buffer at every port. The core is 487.30 x 234.09 um.
 
 In the spine, each pair's two RAMs sit under lanes 2p and 2p+1 with their pins facing the logic that uses them, the AHB slave and bridge lie at the west end, the synthesis bank and the tap adaptation at the centre, and the clk_f domain at the south centre beside the ``clk_f`` pin. Stream pins stand on the north edge directly above each lane's own pins, the DAC port with ``clk_f`` and ``rst_n`` at the south centre, AHB-Lite on the west edge and the test pins on the east edge. The top routes on M1 to M7 and adds M7 straps over the lanes and an M8 and M9 mesh.
 
@@ -434,7 +434,7 @@ The RTL is frozen at the revision of this section. The outline that it gives is 
      - 487.30 x 229.77 um
      - eight lanes at a pitch of 62.208 um over a 55.08 um spine
 
-The routed lane reached 5,169 um2 of cells (58.7% of its core, 59.3% with its tap cells) after its clock tree, hold repair and three ECO rounds. That is above the 58% the outline assumes, because hold repair in shift mode added 1,557 buffers on the bus inputs, and the miss is listed with the open items. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``, and the outline changes only with a new derivation here. The changes made after freeze are recorded in ``runs/post-freeze-rtl.rst``, and none of them moves the outline or the latency:
+The routed lane of the first sign-off reached 5,169 um2 of cells (59.3% with its tap cells), because hold repair in shift mode added 1,557 buffers on the bus inputs; with those checks disabled by proof it came to 58.01%. The third sign-off repairs the clk_h/clk_q crossings and func hold with more margin for flat timing and stands at 5,111 um2 of cells, 58.64% with its taps. Both are above the 58% the outline assumes, and the miss is listed with the open items. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``, and the outline changes only with a new derivation here. The changes made after freeze are recorded in ``runs/post-freeze-rtl.rst``, and none of them moves the outline or the latency:
 
 - RAM enables. They were gated by the datapath reset from a clk_f register, so each enable was a clk_f to clk_q crossing, which failed hold at FF by 135 ps and setup at SS by 8 ps in the flat timing of the first routed top (``runs/stacker-cts.rst``, ``runs/signoff-stacker.rst``). They are now gated from clk_q registers, as described under Resets.
 - ``ant_tready`` and ``mon_tready``, and the lanes' ``rst_n``. Tready came from ``rst_q`` through its fanout tree and the lanes' own tready outputs, and missed the 1.6 ns output budget by 158 ps at SS in the first sign-off run of the top. The same net, ``rst_q`` across the die into every lane, failed the clk_q to clk_h setup of the flat timing by 106 ps (``u_clocks/rst_q`` to ``u_lane0/u_canceller/reset_h``, ``runs/crossings.rst``). Each lane now takes its ``rst_n`` and its pins' tready from a clk_q flop of its own, which can be placed beside its pins.

@@ -8,7 +8,7 @@ The constraint files were read command by command for false paths, clock groups,
 Run
 ---
 
-The figures come from flat timing at commit 1438ed8, with uncommitted changes to ``flow/scripts/eco.tcl`` and 1 other files. Each session loads one mode and one corner: the top and lane netlists, the parasitics of both levels (the lane's in every lane instance), the kit's NLDM Liberty of the corner, the RAMs' typical Liberty, and the top's constraints of the mode.
+The figures come from flat timing at commit 6d22925, with uncommitted changes to 3 files outside ``sdc/`` and ``flow/``. Each session loads one mode and one corner: the top and lane netlists, the parasitics of both levels (the lane's in every lane instance), the kit's NLDM Liberty of the corner, the RAMs' typical Liberty, and the top's constraints of the mode.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -18,16 +18,16 @@ The figures come from flat timing at commit 1438ed8, with uncommitted changes to
      - sha256
    * - top netlist
      - ``build/stacker/6_final.v``
-     - c2f164d373b2
+     - 9064015f4315
    * - lane netlist
      - ``build/lane/6_final.v``
-     - ad0c1c5ccbea
+     - 3856b3190cf7
    * - top SPEF
      - ``build/stacker/6_final.spef``
-     - 9977056b9410
+     - 12d78a201c29
    * - lane SPEF
      - ``build/lane/6_final.spef``
-     - 0284fef4713d
+     - 2a3d28a520ac
    * - func constraints
      - ``sdc/stacker_func.sdc``
      - 505b839cb1fd
@@ -38,7 +38,7 @@ The figures come from flat timing at commit 1438ed8, with uncommitted changes to
 Result
 ------
 
-2 of the 24 slacks are negative: clk_h to clk_q hold at FF, -5.7 ps; clk_q to clk_h hold at FF, -16.6 ps.
+Every one of the 24 slacks is non-negative.
 
 .. list-table:: Worst slack of each crossing in functional mode (ps)
    :header-rows: 1
@@ -49,35 +49,35 @@ Result
      - setup FF
      - hold FF
    * - clk_f to clk_h
-     - 212.1
-     - 272.0
-     - 372.1
-     - 74.2
+     - 347.8
+     - 163.3
+     - 347.2
+     - 56.4
    * - clk_f to clk_q
-     - 148.3
-     - 206.2
-     - 434.6
-     - 86.3
+     - 199.1
+     - 158.2
+     - 469.2
+     - 37.7
    * - clk_h to clk_f
-     - 325.8
-     - 246.6
-     - 525.5
-     - 112.8
+     - 345.7
+     - 233.7
+     - 564.9
+     - 99.3
    * - clk_h to clk_q
-     - 596.0
-     - 55.7
-     - 646.5
-     - -5.7
+     - 597.9
+     - 185.1
+     - 660.7
+     - 54.7
    * - clk_q to clk_f
-     - 105.5
-     - 422.0
-     - 428.3
-     - 225.3
+     - 30.5
+     - 545.2
+     - 364.0
+     - 328.6
    * - clk_q to clk_h
-     - 351.0
-     - 75.6
-     - 995.7
-     - -16.6
+     - 362.1
+     - 116.5
+     - 1006.7
+     - 10.4
 
 Only paths between registers and macros count, so port budgets and paths from ports are left out. The path of each figure is given below.
 
@@ -93,147 +93,147 @@ Only paths between registers and macros count, so port budgets and paths from po
    * - clk_f to clk_h
      - setup
      - SS
-     - 212.1
-     - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``u_clocks/rst_h$_DFF_P_/D``
-   * - clk_f to clk_h
-     - hold
-     - SS
-     - 272.0
-     - ``scan_lockup_16_0/Q``
-     - ``u_ifft/spine[7][28]$_SDFFCE_PN0P_/SI``
-   * - clk_f to clk_h
-     - setup
-     - FF
-     - 372.1
+     - 347.8
      - ``scan_lockup_16_0/Q``
      - ``u_ifft/spine[7][28]$_SDFFCE_PN0P_/SI``
    * - clk_f to clk_h
      - hold
+     - SS
+     - 163.3
+     - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
+     - ``u_clocks/rst_h$_DFF_P_/D``
+   * - clk_f to clk_h
+     - setup
      - FF
-     - 74.2
+     - 347.2
+     - ``scan_lockup_16_0/Q``
+     - ``u_ifft/spine[7][28]$_SDFFCE_PN0P_/SI``
+   * - clk_f to clk_h
+     - hold
+     - FF
+     - 56.4
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``u_clocks/rst_h$_DFF_P_/D``
    * - clk_f to clk_q
      - setup
      - SS
-     - 148.3
-     - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``lane_rst_n[4]$_DFF_P_/D``
+     - 199.1
+     - ``u_clocks/misaligned$_SDFFE_PP0P_/QN``
+     - ``u_bridge/resp_data[0]$_DFFE_PP_/D``
    * - clk_f to clk_q
      - hold
      - SS
-     - 206.2
+     - 158.2
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``u_clocks/rst_q$_DFF_P_/D``
+     - ``lane_rst_n[7]$_DFF_P_/D``
    * - clk_f to clk_q
      - setup
      - FF
-     - 434.6
+     - 469.2
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``lane_rst_n[0]$_DFF_P_/D``
+     - ``lane_rst_n[1]$_DFF_P_/D``
    * - clk_f to clk_q
      - hold
      - FF
-     - 86.3
+     - 37.7
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``u_bridge/cmd_addr[13]$_DFFE_PP_/D``
+     - ``u_bridge/cmd_addr[4]$_DFFE_PP_/D``
    * - clk_h to clk_f
      - setup
      - SS
-     - 325.8
-     - ``u_polyphase/out[24]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[24]$_SDFFE_PP0P_/D``
+     - 345.7
+     - ``u_polyphase/out[13]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[13]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - hold
      - SS
-     - 246.6
-     - ``u_polyphase/out[168]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[168]$_SDFFE_PP0P_/D``
+     - 233.7
+     - ``u_polyphase/out[184]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[184]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - setup
      - FF
-     - 525.5
-     - ``u_polyphase/out[24]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[24]$_SDFFE_PP0P_/D``
+     - 564.9
+     - ``u_polyphase/out[61]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[61]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - hold
      - FF
-     - 112.8
-     - ``u_polyphase/out[176]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[176]$_SDFFE_PP0P_/D``
+     - 99.3
+     - ``u_polyphase/out[184]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[184]$_SDFFE_PP0P_/D``
    * - clk_h to clk_q
      - setup
      - SS
-     - 596.0
-     - ``u_lane5/scan_lockup_0_0/Q``
-     - ``u_lane5/u_phase_loop/acc[11]$_DFF_P_/SI``
+     - 597.9
+     - ``scan_lockup_16_1/Q``
+     - ``u_pair3/written[29]$_SDFFE_PP0P_/SI``
    * - clk_h to clk_q
      - hold
      - SS
-     - 55.7
-     - ``u_lane7/u_canceller/out_sat[1]$_SDFFE_PP0P_/QN``
+     - 185.1
+     - ``u_lane7/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
      - ``u_lane7/u_regs/sat_count[2]$_SDFF_PN0_/D``
    * - clk_h to clk_q
      - setup
      - FF
-     - 646.5
-     - ``u_lane5/scan_lockup_0_0/Q``
-     - ``u_lane5/u_phase_loop/acc[11]$_DFF_P_/SI``
+     - 660.7
+     - ``u_lane2/scan_lockup_0_0/Q``
+     - ``u_lane2/u_phase_loop/acc[11]$_DFF_P_/SI``
    * - clk_h to clk_q
      - hold
      - FF
-     - -5.7
-     - ``u_lane6/u_canceller/out_sat[1]$_SDFFE_PP0P_/QN``
-     - ``u_lane6/u_regs/sat_count[2]$_SDFF_PN0_/D``
+     - 54.7
+     - ``u_lane7/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
+     - ``u_lane7/u_regs/sat_count[1]$_SDFF_PN0_/D``
    * - clk_q to clk_f
      - setup
      - SS
-     - 105.5
+     - 30.5
      - ``u_bridge/misaligned_clear$_SDFF_PP0_/QN``
      - ``u_clocks/misaligned$_SDFFE_PP0P_/D``
    * - clk_q to clk_f
      - hold
      - SS
-     - 422.0
+     - 545.2
      - ``u_clocks/rst_q$_DFF_P_/QN``
      - ``u_clocks/dp_reset_flag$_DFF_P_/D``
    * - clk_q to clk_f
      - setup
      - FF
-     - 428.3
+     - 364.0
      - ``u_bridge/misaligned_clear$_SDFF_PP0_/QN``
      - ``u_clocks/misaligned$_SDFFE_PP0P_/D``
    * - clk_q to clk_f
      - hold
      - FF
-     - 225.3
+     - 328.6
      - ``u_clocks/rst_q$_DFF_P_/QN``
      - ``u_clocks/dp_reset_flag$_DFF_P_/D``
    * - clk_q to clk_h
      - setup
      - SS
-     - 351.0
-     - ``u_lane0/u_regs/taps[19]$_SDFFE_PN0P_/QN``
-     - ``u_lane0/u_canceller/a_low[0][23]$_DFF_P_/D``
+     - 362.1
+     - ``u_lane7/u_regs/taps[19]$_SDFFE_PN0P_/QN``
+     - ``u_lane7/u_canceller/a_low[0][23]$_DFF_P_/D``
    * - clk_q to clk_h
      - hold
      - SS
-     - 75.6
-     - ``u_lane5/u_canceller/toggle_q$_SDFF_PN0_/QN``
-     - ``u_lane5/u_canceller/toggle_h$_DFF_P_/D``
+     - 116.5
+     - ``u_lane2/u_regs/taps[16]$_SDFFE_PN0P_/QN``
+     - ``u_lane2/u_canceller/a_high[0][0]$_DFF_P_/D``
    * - clk_q to clk_h
      - setup
      - FF
-     - 995.7
-     - ``u_lane6/u_regs/taps[37]$_SDFFE_PN0P_/QN``
-     - ``u_lane6/u_canceller/b_low[0][47]$_DFF_P_/D``
+     - 1006.7
+     - ``u_lane7/u_regs/taps[37]$_SDFFE_PN0P_/QN``
+     - ``u_lane7/u_canceller/b_low[0][47]$_DFF_P_/D``
    * - clk_q to clk_h
      - hold
      - FF
-     - -16.6
-     - ``u_lane5/u_canceller/toggle_q$_SDFF_PN0_/QN``
-     - ``u_lane5/u_canceller/toggle_h$_DFF_P_/D``
+     - 10.4
+     - ``u_lane2/u_regs/taps[16]$_SDFFE_PN0P_/QN``
+     - ``u_lane2/u_canceller/a_high[0][0]$_DFF_P_/D``
 
 Multicycle paths
 ----------------
@@ -317,25 +317,25 @@ Sessions
      - run time (s)
    * - func
      - SS
-     - -75.8
-     - -4.4
-     - 408345
-     - 192
+     - -33.9
+     - 23.8
+     - 413646
+     - 264
    * - func
      - FF
-     - 124.0
-     - -16.9
-     - 408345
-     - 200
+     - 114.6
+     - -1.4
+     - 413646
+     - 272
    * - shift
      - SS
-     - 4499.2
-     - 33.4
-     - 408345
-     - 155
+     - 4426.8
+     - 34.7
+     - 413646
+     - 223
    * - shift
      - FF
-     - 4580.4
-     - 6.4
-     - 408345
-     - 157
+     - 4561.6
+     - 0.0
+     - 413646
+     - 235

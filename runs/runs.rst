@@ -193,3 +193,47 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
      -
      -
      - stacker-route.rst
+   * - top, second pass to sign-off
+     - stacker
+     - 37f7aa9
+     - signoff run, FAIL (routing, drc, lvs, gatesim, electrical, clocks)
+     - +15
+     - 0
+     - +6
+     - 1,936
+     - 9 (ECO)
+     - 9,879
+     - signoff-stacker.rst
+   * - lane, third sign-off (crossing margin), three ECO rounds
+     - lane
+     - 6d22925
+     - signoff run, SIGNOFF PASS after rounds 1 (electrical) and 2 (hold -7 ps) failed
+     - +338
+     - 0
+     - +5
+     - 0
+     - 0
+     - 5,111
+     - signoff-lane.rst
+   * - top, third pass with the gearbox beside the DAC registers
+     - stacker
+     - 6d22925 (gearbox placement taken out before the commit)
+     - detailed route, stopped after 7 iterations at 6,445 violations
+     - -19 (global route)
+     -
+     -
+     - 8,995
+     - 6,445
+     -
+     - signoff-stacker.rst
+   * - top, third pass to sign-off
+     - stacker
+     - 6d22925
+     - signoff run, FAIL only on stale pending rows; electrical and clocks open
+     - +12
+     - 0
+     - +0.05
+     - 2,325
+     - 0
+     - 9,518
+     - signoff-stacker.rst

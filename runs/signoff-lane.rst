@@ -1,6 +1,52 @@
 Lane sign-off
 =============
 
+Third sign-off, crossing margin for flat timing
+-----------------------------------------------
+
+Flat timing of the second top pass (``runs/crossings.rst``) found two lane-internal crossings negative at FF: clk_q to clk_h hold -16.6 ps in ``u_lane5`` (``toggle_q`` to ``toggle_h``, +57 ps in the lane alone) and clk_h to clk_q hold -5.7 ps in ``u_lane6`` (``out_sat[1]`` to ``sat_count[2]``, +23 ps alone). Against the lane alone that is 30 to 36 ps lost, with the SDC's 45 ps of crossing uncertainty in both: the 5% derates on about 250 ps of top clock tree that clk_h and clk_q do not share, before the mismatch of the lane's two pins (up to 38 ps in that layout, which the third top pass removes, ``runs/signoff-stacker.rst``). The ECO stage (``flow/scripts/eco.tcl``) now repairs the lane's crossings with 95 ps of hold uncertainty in its func session, so that they stand about 55 ps above the SDC's allowance.
+
+Three rounds were run from the same routed lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - change
+     - result of ``signoff run signoff/lane.toml --record``
+   * - 1
+     - crossing margin: 18 hold buffers on 12 endpoints
+     - FAIL, electrical: 9 to 25 scan-enable pins at 326 to 346 ps against 320 ps, after the new buffers were routed; repair_design splits nets that have no parasitics until they are routed
+   * - 2
+     - ``repair_design -slew_margin 20 -cap_margin 10`` in the ECO at both levels
+     - FAIL, slack: hold -7.1 ps at FF, ``mon_tvalid`` to ``u_mon/underflows[5]``, 12 ps below the ECO session's own figure
+   * - 3
+     - func hold repaired to 20 ps in the lane (721 hold buffers)
+     - SIGNOFF PASS, 27 checks
+
+``signoff run signoff/lane.toml -j 4 --record`` at commit 6d22925 ended::
+
+    SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack (ns), third sign-off
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func
+     - +0.338 / +0.034
+     - +0.735 / +0.025
+     - +0.745 / +0.005
+   * - shift
+     - +4.390 / +0.034
+     - +4.648 / +0.025
+     - +4.662 / +0.014
+
+The crossings between clk_h and clk_q now have at least +72 ps of hold at FF in the lane alone, under the SDC's 45 ps of uncertainty. The cost is area: 5,111 um2 of cells against 5,056 um2, which moves the lane's utilisation further from its 58% target (``signoff/pending``).
+
+
 Second sign-off, shift-mode D checks disabled
 ---------------------------------------------
 

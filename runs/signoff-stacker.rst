@@ -1,6 +1,73 @@
 Top sign-off, first full run
 ============================
 
+Third pass
+----------
+
+The third pass (commit 6d22925) keeps the RTL and synthesis of the second and changes the floorplan, the placement of the port buffers, the clock distribution and the ECO, each for a cause that the second pass's reports named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - second pass
+     - cause found
+     - change
+   * - 394 slew misses, worst 799 ps at ``wire12271/A``
+     - 528 stream inputs had their port buffer south of the lanes, 180 um from the pin each way (``mon_tdata[160]``: 7.86 kOhm and 52 fF on one net), because the lanes filled the core to its north edge
+     - the core ends 1.08 um short of the die's north edge, and the stream input buffers stand in the rows above the lanes under their pins (717 of 736 port nets within 25 um at placement); joining five ports straight to their lane pins on the old layout failed ``port_buffers`` (``signoff run --only electrical``), so the buffers stay
+   * - 683 ps at ``clkbuf_0_hclk_root/A``
+     - the hclk mux at the west pin drove 360 um of root wire to the AHB registers
+     - four repeaters, 80 um apart at most
+   * - clk_q to clk_h hold -16.6 ps, clk_h to clk_q hold -5.7 ps, flat, FF
+     - lanes 3 to 5 had clk_h 29 to 38 ps after clk_q at their pins, since the pair nets that drove the taps also carried the bank's register branches; and the lane's crossings lose 30 to 36 ps flat against the lane alone
+     - lane-pair buffers on each quarter drive only the taps (clock-tree stage: lane pins within 1.3 ps, clk_q 4 ps after clk_h); the lane repairs its crossings with more margin (``runs/signoff-lane.rst``)
+   * - clk_f port skew 60 ps against 44 ps
+     - the 50 DAC port registers sit on early leaves of their own by design, 50 ps before the mean of the clk_f registers
+     - listed under ``[[timing.offset]]``; on the second pass's layout ``--only clocks`` then passed port skew
+   * - 6 clock pins over 60 ps of slew at TT
+     - one clk_f leaf held the u_clocks registers and gearbox registers 120 um away
+     - leaves and gate copies span at most 40 um
+   * - one short and one spacing left at lane edges
+     - the detailed router kept them through every iteration of the ECO's reroute
+     - nets left with violations lose their wires and are routed again, two rounds (not needed in this pass)
+   * - gatesim, reset_both seeds 7 and 11
+     - the bench armed the lane's bus assertion before the first reset
+     - the bench turns assertions on after its first reset (commit d499db9)
+
+A first try of this pass also placed the gearbox beside the DAC registers, to bring the gearbox's clk_f registers to the DAC branch. Its clock-tree stage put every clk_f register but the dividers between 86 and 94 ps, but its 192 bus wires from the synthesis bank crossed the band between the middle RAM pairs: global-route overflow rose from 2,325 to 8,995, 8,600 of it at x = 300 to 350 um, and detailed routing fell from 23,985 to 6,445 violations in seven iterations, 1% an iteration at the end. It was stopped and the gearbox placement taken out; the offset above took its place.
+
+The pass ran 9 minutes of placement, 4 of clock tree, 51 of routing at nine threads (global-route overflow 2,325 left to the detailed router, which went from 22,345 violations to 0 in seven iterations), 26 of ECO (func session: 73 slew buffers, 29 hold buffers, 18 cells swapped to a faster Vt for setup, 274 nets rerouted to 0 violations) and 3 of final stage. ``signoff run signoff/stacker.toml -j 9 --record`` took 36 minutes and ended::
+
+    SIGNOFF FAIL stacker (not signed off): 24 passed; failed: routing, drc, lvs; open: clocks, electrical
+
+routing, drc and lvs failed only because their pending rows had nothing left to cover; the rows were removed. What remains open:
+
+- electrical: 1 pin over the slew limit at SS (``place10045/A``, 336 ps against 320 ps), 3 at TT and 6 at FF, worst ``clk_f_leaf_10/A`` at 343 ps: the gearbox's clk_f leaf buffers hang on one unrepeated wire 110 um from the clk_f trunk buffer.
+- clocks: port skew of clk_f 80.5 ps against 44 ps. With the DAC registers listed, the port registers left are ``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync``, which reach the tready outputs, at 80 ps against a mean of 161 ps that the gearbox's 192 registers (172 to 191 ps, on the same wire) set.
+
+Both have one cause, the unrepeated clk_f wire to the gearbox's leaves, and the fix for the next pass is a repeater or a second trunk buffer at the gearbox, which would also bring the flat clk_f skew (130.7 ps) under 80 ps.
+
+.. list-table:: Worst slack (ps), third pass, sign-off timing
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func
+     - +11.6 (``dac_data[39]``, output) / +34.7
+     - +79.7 / +15.2
+     - +114.6 / +0.05
+   * - shift
+     - +4,508 / +34.7
+     - +4,541 / +15.2
+     - +4,562 / +0.05
+
+Figures: 74,382 cells in synthesis, 9,518 um2 of the top's own cells, 754,300 um of wire, 79.6 mW in the workload, static drop 1.13% on VDD. The own checks on the final netlists of both levels passed: ``make four-state``, ``make scan-shift`` (every chain) and ``make clock-phase-netlist``.
+
+Flat timing of the same layout (``make flat-timing``, ``runs/crossings.rst``): all 24 crossing slacks are non-negative, the lowest clk_q to clk_h hold at FF, +10.4 ps. Insertion at SS: top registers clk_f 80 to 211 ps, clk_h 375 to 447 ps, clk_q 375 to 429 ps (limit 420 ps, missed by 27 and 9 ps); lane registers clk_h 462 to 536 ps, clk_q 521 to 581 ps (limit 700 ps). Skew at SS: clk_f 130.7 ps (limit 80, missed), clk_h 72.1, clk_q 53.9, hclk 10.4 ps at the top; 74.4 and 59.8 ps across the lanes (limit 100).
+
+
 Second pass
 -----------
 

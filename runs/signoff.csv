@@ -2,32 +2,32 @@ name,figure,value
 lane,bench_dac_samples_per_cycle,4
 lane,bench_latency_q_cycles,12
 lane,bench_stall_cycles,0
-lane,cell_area_um2,5055.86
+lane,cell_area_um2,5111.03
 lane,core_area_um2,8812.44
 lane,die_area_um2,9055.93
 lane,excepted_endpoints,1438
 lane,exceptions,7
-lane,hold_slack_ns,0.009166
+lane,hold_slack_ns,0.005138
 lane,multicycles,4
 lane,period_ns,1.7778
-lane,power_mw,3.36425
-lane,setup_slack_ns,0.335934
+lane,power_mw,3.38556
+lane,setup_slack_ns,0.217528
 lane,synth_cells,40911
 lane,timed_endpoints,6822
-lane,wire_length_um,202718
+lane,wire_length_um,203380
 stacker,bench_dac_samples_per_cycle,4
 stacker,bench_latency_q_cycles,12
 stacker,bench_stall_cycles,0
-stacker,cell_area_um2,9546.02
-stacker,core_area_um2,111978
+stacker,cell_area_um2,9518.26
+stacker,core_area_um2,114084
 stacker,die_area_um2,119736
 stacker,excepted_endpoints,260
 stacker,exceptions,14
-stacker,hold_slack_ns,0.006131
+stacker,hold_slack_ns,4.5e-05
 stacker,max_delays_ns,3.5
 stacker,period_ns,0.8889
-stacker,power_mw,79.7112
-stacker,setup_slack_ns,0.015437
+stacker,power_mw,79.6434
+stacker,setup_slack_ns,0.01155
 stacker,synth_cells,74382
 stacker,timed_endpoints,24138
-stacker,wire_length_um,978365
+stacker,wire_length_um,754296

@@ -4,7 +4,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker](runs/stacker-final.png)
 
-The block is **not signed off**. The lane partition gives SIGNOFF PASS on its routed layout (commit 24c767d, `runs/signoff-lane.rst`). The top's second pass (post-freeze RTL, hand-built clock distribution, timing-driven placement, commit 37f7aa9) reached GDS and passes slack, rtl, equiv, crossings and 17 more checks of `signoff run`; it fails on one short and its DRC marks at a lane edge, on slew, clock port skew and the synthesised netlist's gate-level bench (`runs/signoff-stacker.rst`). Its open items stand below and in `signoff/pending`. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
+The block is **not signed off**. The lane partition gives SIGNOFF PASS on its routed layout (third sign-off, commit 6d22925, `runs/signoff-lane.rst`). The top's third pass (port rows above the lanes, matched lane-pin buffers, commit 6d22925) passes 24 checks of `signoff run`, among them slack, routing, drc, lvs, gatesim, rtl, equiv and crossings, and fails only on two open items and on the pending rows that those passes left stale: electrical (1 pin over the slew limit at SS, 6 at FF) and clocks (clk_f port skew 80.5 ps against 44 ps), both from one unrepeated clk_f wire to the gearbox's leaves (`runs/signoff-stacker.rst`). All 24 flat crossing slacks are non-negative (`runs/crossings.rst`). The open items stand below and in `signoff/pending`. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -12,31 +12,30 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS, 27 checks (commit 24c767d); `--release` PASS, 28 checks (commit 70052f0) | `runs/signoff-lane.rst` |
+| lane sign-off | SIGNOFF PASS | PASS, 27 checks (third sign-off, commit 6d22925); the second sign-off's `--release` PASS, 28 checks (commit 70052f0), not yet repeated | `runs/signoff-lane.rst` |
 | DAC samples per clk_f cycle | 4 | 4 | bench `workload` |
 | stall cycles | 0 | 0 | bench `workload` |
-| fronthaul latency | at most 16 clk_q | 12 clk_q | bench `workload` |
-| mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 (stacker, post-freeze RTL); pass (lane) | `signoff run --only mutants` |
+| fronthaul latency | at most 16 clk_q | 12 clk_q | bench `workload`, `make check-targets` |
+| mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 (stacker), 28 of 30 / 17 of 20 (lane), third-pass sign-off runs | `signoff run`, `runs/signoff-*.rst` |
 | RTL coverage, lines / branches | 90% / 90% | 99.1% / 98.1% (stacker), 99.2% / 97.8% (lane) | `signoff run --only coverage`, in CI |
 | reset statements with a run | every line | 18 of 18, 20 runs pass | `make reset-bench`, in CI |
-| lane setup / hold, func, worst corner | 0 ps | +336 ps (SS) / +9 ps (FF) | `runs/signoff-lane.rst` |
-| lane setup / hold, shift, worst corner | 0 ps | +396 ps (SS) / +9 ps (FF) | `runs/signoff-lane.rst` |
-| lane utilisation | 58% | 58.01% with taps, 1 um2 over | `make check-targets`, `signoff/pending` |
+| lane setup / hold, func, worst corner | 0 ps | +338 ps (SS) / +5 ps (FF) | `runs/signoff-lane.rst` |
+| lane setup / hold, shift, worst corner | 0 ps | +4,390 ps (SS) / +14 ps (FF) | `runs/signoff-lane.rst` |
+| lane utilisation | 58% | 58.64% with taps (missed) | `make check-targets`, `signoff/pending` |
 | channels between lanes | at most 12 um | 10.37 um, no cells | `make check-targets` |
 | die outline | 9,056 / 119,736 um2 | 51.84 x 174.69 um / 497.72 x 240.57 um (2.07:1) | floorplans, `goals` check |
 | synthesised top cells | at most 201,000 (1.5 x 134,000) | 74,382 | `build/stacker/1_synth_cells.txt` |
-| top clock tree, clock-tree stage, SS | 420 ps at top flops | clk_h 331 to 364 ps, clk_q 344 to 383 ps, lane pins 317 to 336 ps | `runs/clock-distribution.rst` |
-
-| top sign-off, second pass (commit 37f7aa9) | SIGNOFF PASS | FAIL: routing, drc, lvs (one short at a lane edge), gatesim (synthesised netlist), electrical, clocks open; 21 checks pass, among them rtl, equiv, structure, crossings, slack, ir | `runs/signoff-stacker.rst` |
-| top setup / hold, func, worst corner | 0 ps | +15 ps (SS) / +6 ps (FF) | `runs/signoff-stacker.rst` |
-| top setup / hold, shift, worst corner | 0 ps | +4,499 ps (SS) / +6 ps (FF) | `runs/signoff-stacker.rst` |
-| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | 2 of 24 negative: clk_q to clk_h hold -16.6 ps, clk_h to clk_q hold -5.7 ps (FF) | `runs/crossings.rst` |
-| insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 183 / 448 / 435 ps (means 146 / 418 / 396) | `make flat-timing` |
-| insertion at lane flops, clk_h / clk_q, SS | 700 ps | 555 / 593 ps | `make flat-timing` |
-| skew at top flops, clk_f / clk_h / clk_q, SS | 80 ps | 97 / 73 / 54 ps | `make flat-timing` |
-| skew across all lanes, clk_h / clk_q, SS | 100 ps | 93 / 55 ps | `make flat-timing` |
+| top sign-off, third pass (commit 6d22925) | SIGNOFF PASS | FAIL: electrical (1 slew pin at SS, 6 at FF) and clocks (clk_f port skew 80.5 ps) open; routing, drc and lvs pass but failed on their stale pending rows, since removed; 24 checks pass | `runs/signoff-stacker.rst` |
+| top setup / hold, func, worst corner | 0 ps | +11.6 ps (SS, DAC output) / +0.05 ps (FF) | `runs/signoff-stacker.rst` |
+| top setup / hold, shift, worst corner | 0 ps | +4,508 ps (SS) / +0.05 ps (FF) | `runs/signoff-stacker.rst` |
+| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | all 24 non-negative, lowest clk_q to clk_h hold at FF +10.4 ps | `runs/crossings.rst` |
+| insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 211 / 447 / 429 ps (means 177 / 421 / 400), clk_h and clk_q missed | `make flat-timing`, third pass |
+| insertion at lane flops, clk_h / clk_q, SS | 700 ps | 536 / 581 ps | `make flat-timing`, third pass |
+| skew at top flops, clk_f / clk_h / clk_q, SS | 80 ps | 131 (missed) / 72 / 54 ps; clk_f without its dividers and its 50 DAC port registers | `make flat-timing`, third pass |
+| skew across all lanes, clk_h / clk_q, SS | 100 ps | 74 / 60 ps | `make flat-timing`, third pass |
 | SLVT share | at most 32% of cells | 4.1% | `make check-targets` |
 | static IR drop, lane + top | at most 3% a rail | 1.23% (VDD), 1.17% (VSS) | `make check-targets` |
+| four-state reset, scan shift, clock phase on the final netlists | pass | pass | `make four-state scan-shift clock-phase-netlist`, third pass |
 
 ## Layout of the repository
 
@@ -63,6 +62,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the clock-phase and four-state simulations, the reset testbench with its checker faults (`make reset-bench reset-faults`), the proof that a scan flop ignores D while SE is 1 with its bad inputs (`make formal-scan-select formal-scan-select-cases`), the tests of the project's own checks on their good and bad inputs, the lane's flow through global placement with the floorplan check, and `signoff run --early` on the placed lane and on the synthesised top.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built.
+`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built, and the third pass needed none (all 24 crossings non-negative).
 
 Other targets: `make cases` regenerates the bench vectors from the model, `make lane-final` and `make stacker-final` run one level to GDS, and `make clock-phase` runs the deliverable-2 simulation on the RTL.
