@@ -44,6 +44,8 @@ Three rounds were run from the same routed lane:
      - +4.648 / +0.025
      - +4.662 / +0.014
 
+``signoff run signoff/lane.toml --release -j 6`` on the same layout at commit 0e05d08 ended ``SIGNOFF PASS lane: 28 passed``, its record check comparing 18 figures with ``runs/signoff.csv``.
+
 The crossings between clk_h and clk_q now have at least +72 ps of hold at FF in the lane alone, under the SDC's 45 ps of uncertainty. The cost is area: 5,111 um2 of cells against 5,056 um2, which moves the lane's utilisation further from its 58% target (``signoff/pending``).
 
 

@@ -12,7 +12,7 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS, 27 checks (third sign-off, commit 6d22925); the second sign-off's `--release` PASS, 28 checks (commit 70052f0), not yet repeated | `runs/signoff-lane.rst` |
+| lane sign-off | SIGNOFF PASS | PASS, 27 checks (third sign-off, commit 6d22925); `--release` PASS, 28 checks, on the same layout (commit 0e05d08) | `runs/signoff-lane.rst` |
 | DAC samples per clk_f cycle | 4 | 4 | bench `workload` |
 | stall cycles | 0 | 0 | bench `workload` |
 | fronthaul latency | at most 16 clk_q | 12 clk_q | bench `workload`, `make check-targets` |
