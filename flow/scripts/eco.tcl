@@ -92,6 +92,131 @@ if {$mode eq "func"} {
       puts [format "eco: [$driver getName] upsized for a leaf of %.0f um" $span]
     }
   }
+  if {$level eq "stacker"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set db [ord::get_db]
+    # clk_f: a repeater for the gearbox's leaves
+    # In the third pass the clk_f trunk buffer drove the gearbox's leaf buffers over one wire of
+    # up to 140 um (343 ps of slew at their inputs at FF). Leaves more than 60 um away get a
+    # repeater beside the RAM pair between them and the trunk.
+    set trunk [$block findInst clk_f_trunk]
+    set trunk_net [[$trunk findITerm Y] getNet]
+    lassign [$trunk getLocation] trunk_x trunk_y
+    set far {}
+    foreach iterm [$trunk_net getITerms] {
+      if {[$iterm getInst] eq $trunk} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $trunk_x) + abs($y - $trunk_y) > 60 * $dbu} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far]} {
+      set xs [lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]
+      set x [expr {($trunk_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+      set y [expr {($trunk_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+      # a point on a RAM or its 2 um keep-out moves along the row to the nearest free spot
+      set rams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] ne "lane" ? [$inst getBBox] : [continue]}}]
+      set wanted $x
+      set found 0
+      for {set d 0} {$d <= 100 && !$found} {incr d} {
+        foreach sign {-1 1} {
+          set x [expr {$wanted + $sign * $d * $dbu}]
+          set free 1
+          foreach box $rams {
+            if {$x > [$box xMin] - 2 * $dbu && $x < [$box xMax] + 2 * $dbu && $y < [$box yMax] + 2 * $dbu} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set found 1
+            break
+          }
+        }
+      }
+      # the hand-built clock nets are held against repair; the hold is lifted for these edits
+      $trunk_net setDoNotTouch 0
+      set repeater [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clk_f_gearbox_repeat]
+      set output [odb::dbNet_create $block clk_f_gearbox_repeat]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $trunk_net
+      [$repeater findITerm Y] connect $output
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+      $repeater setPlacementStatus PLACED
+      $output setDoNotTouch 1
+      $trunk_net setDoNotTouch 1
+      puts [format "eco: clk_f repeater for %d leaves at %.1f %.1f um" [llength $far] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+
+    # clk_f reset registers later on their clock
+    # u_clocks/rst_f and u_clocks/u_rst_sync/rst_n_sync reach the tready outputs, so the clocks
+    # check holds them within 44 ps of the mean clk_f arrival, which the 192 gearbox registers set;
+    # on the leaf at the trunk they were 80 ps early. Three buffers on their clock pins take them
+    # about 55 ps later; their paths to the clk_f, clk_h and clk_q registers keep hundreds of ps of
+    # setup and gain hold.
+    set pins {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^u_clocks/(rst_f|u_rst_sync/rst_n_sync)\$} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend pins [$inst findITerm CLK]
+      }
+    }
+    if {[llength $pins] != 2} {
+      error "eco: [llength $pins] clk_f reset registers found, expected rst_f and rst_n_sync"
+    }
+    set net [[lindex $pins 0] getNet]
+    set leaf $net
+    $leaf setDoNotTouch 0
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    foreach step {1 2 3} {
+      set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clk_f_reset_delay_$step]
+      set output [odb::dbNet_create $block clk_f_reset_delay_$step]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $output
+      $delay setLocation [expr {$x + $step * round(0.6 * $dbu)}] $y
+      $delay setPlacementStatus PLACED
+      if {$net ne $leaf} {
+        $net setDoNotTouch 1
+      }
+      set net $output
+    }
+    $leaf setDoNotTouch 1
+    foreach pin $pins {
+      set old [$pin getNet]
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $pin disconnect
+      $old setDoNotTouch $held
+      $pin connect $net
+    }
+    $net setDoNotTouch 1
+    puts "eco: three buffers on the clocks of u_clocks/rst_f and rst_n_sync"
+
+    # long-wire buffers
+    # repair_design sized one of its buffers for a 112 um net without its parasitics (336 ps of
+    # slew at SS in the third pass): a buffer of a wire chain that drives more than 80 um is a
+    # BUFx4 at least.
+    foreach inst [$block getInsts] {
+      if {![regexp {^wire\d+$} [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      set xs {}
+      set ys {}
+      foreach iterm [$output getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > 80 * $dbu} {
+        $inst swapMaster [$db findMaster [regsub {^BUFx2_} [[$inst getMaster] getName] BUFx4_]]
+        puts "eco: [$inst getName] a BUFx4 for its long wire"
+      }
+    }
+  }
+
   # The lane's final extraction read one stream input's hold 12 ps below this session's figure
   # after its third ECO, so the lane repairs hold to 20 ps here.
   if {$setup < 0 || $hold < 0} {
