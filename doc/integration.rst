@@ -8,7 +8,7 @@ These notes give what the block expects from the SoC and what was measured on it
 Runs
 ----
 
-Every figure below names the run that it comes from. The top's latest run is its third pass (commit 6d22925), with the lane of its third sign-off (commit 6d22925, SIGNOFF PASS); the top is not signed off, with electrical and clocks open (README). The clock insertion table below is from the third pass. The pin table and the DAC port, scan and power figures are still those of the first routed pass (commit b264bde), whose layout had no post-freeze RTL change and was finished from the routed database before its ECO stage; they are replaced when the release run is made. Since then the stream input buffers stand in a row of cells between the lanes and the north edge, under their pins, and the pins themselves have not moved.
+Every figure below names the run that it comes from. The top's latest run is its third pass (commit 6d22925, and its second ECO at commit f03b467), with the lane of its third sign-off (commit 6d22925, SIGNOFF PASS); the top is not signed off, with electrical and clocks open (README). The clock insertion table below is from the third pass. The pin table and the DAC port, scan and power figures are still those of the first routed pass (commit b264bde), whose layout had no post-freeze RTL change and was finished from the routed database before its ECO stage; they are replaced when the release run is made. Since then the stream input buffers stand in a row of cells between the lanes and the north edge, under their pins, and the pins themselves have not moved.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +532,9 @@ What was run
    * - ``signoff run`` on the top
      - SIGNOFF FAIL: electrical and clocks open, routing, drc and lvs failed only on their stale pending rows, 24 checks pass (runs/signoff-stacker.rst)
      - top, third pass (commit 6d22925)
+   * - ``signoff run`` on the top
+     - SIGNOFF FAIL on slack only: setup -22.2 ps at SS and hold -1.6 ps at FF, all at ``u_clocks/rst_f`` (runs/signoff-stacker.rst)
+     - top, third pass with its second ECO (commit f03b467)
    * - flat timing of both levels (``make flat-timing``), func and shift at SS and FF
      - all 24 crossing figures non-negative; top insertion of clk_h and clk_q and clk_f skew missed (``crossings.rst``)
      - top, third pass (commit 6d22925)

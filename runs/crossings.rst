@@ -8,7 +8,7 @@ The constraint files were read command by command for false paths, clock groups,
 Run
 ---
 
-The figures come from flat timing at commit 6d22925, with uncommitted changes to 3 files outside ``sdc/`` and ``flow/``. Each session loads one mode and one corner: the top and lane netlists, the parasitics of both levels (the lane's in every lane instance), the kit's NLDM Liberty of the corner, the RAMs' typical Liberty, and the top's constraints of the mode.
+The figures come from flat timing at commit f03b467, from a clean working tree. Each session loads one mode and one corner: the top and lane netlists, the parasitics of both levels (the lane's in every lane instance), the kit's NLDM Liberty of the corner, the RAMs' typical Liberty, and the top's constraints of the mode.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -18,13 +18,13 @@ The figures come from flat timing at commit 6d22925, with uncommitted changes to
      - sha256
    * - top netlist
      - ``build/stacker/6_final.v``
-     - 9064015f4315
+     - 17e73f609c91
    * - lane netlist
      - ``build/lane/6_final.v``
      - 3856b3190cf7
    * - top SPEF
      - ``build/stacker/6_final.spef``
-     - 12d78a201c29
+     - cbe113d23f49
    * - lane SPEF
      - ``build/lane/6_final.spef``
      - 2a3d28a520ac
@@ -49,35 +49,35 @@ Every one of the 24 slacks is non-negative.
      - setup FF
      - hold FF
    * - clk_f to clk_h
-     - 347.8
-     - 163.3
-     - 347.2
-     - 56.4
+     - 329.6
+     - 226.2
+     - 385.9
+     - 90.2
    * - clk_f to clk_q
-     - 199.1
-     - 158.2
-     - 469.2
-     - 37.7
+     - 171.5
+     - 219.5
+     - 432.1
+     - 61.3
    * - clk_h to clk_f
-     - 345.7
-     - 233.7
-     - 564.9
-     - 99.3
+     - 334.2
+     - 251.2
+     - 544.0
+     - 127.2
    * - clk_h to clk_q
-     - 597.9
-     - 185.1
-     - 660.7
-     - 54.7
+     - 599.2
+     - 183.8
+     - 661.5
+     - 54.1
    * - clk_q to clk_f
-     - 30.5
-     - 545.2
-     - 364.0
-     - 328.6
+     - 26.7
+     - 538.1
+     - 362.3
+     - 327.3
    * - clk_q to clk_h
-     - 362.1
-     - 116.5
-     - 1006.7
-     - 10.4
+     - 360.8
+     - 118.3
+     - 1006.1
+     - 11.5
 
 Only paths between registers and macros count, so port budgets and paths from ports are left out. The path of each figure is given below.
 
@@ -93,145 +93,145 @@ Only paths between registers and macros count, so port budgets and paths from po
    * - clk_f to clk_h
      - setup
      - SS
-     - 347.8
-     - ``scan_lockup_16_0/Q``
-     - ``u_ifft/spine[7][28]$_SDFFCE_PN0P_/SI``
+     - 329.6
+     - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
+     - ``u_clocks/rst_h$_DFF_P_/D``
    * - clk_f to clk_h
      - hold
      - SS
-     - 163.3
+     - 226.2
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``u_clocks/rst_h$_DFF_P_/D``
    * - clk_f to clk_h
      - setup
      - FF
-     - 347.2
+     - 385.9
      - ``scan_lockup_16_0/Q``
      - ``u_ifft/spine[7][28]$_SDFFCE_PN0P_/SI``
    * - clk_f to clk_h
      - hold
      - FF
-     - 56.4
+     - 90.2
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``u_clocks/rst_h$_DFF_P_/D``
    * - clk_f to clk_q
      - setup
      - SS
-     - 199.1
-     - ``u_clocks/misaligned$_SDFFE_PP0P_/QN``
-     - ``u_bridge/resp_data[0]$_DFFE_PP_/D``
+     - 171.5
+     - ``u_clocks/u_rst_sync/rst_n_sync$_DFF_PN0_/QN``
+     - ``u_bridge/state[0]$_SDFFE_PP0P_/D``
    * - clk_f to clk_q
      - hold
      - SS
-     - 158.2
+     - 219.5
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``lane_rst_n[7]$_DFF_P_/D``
    * - clk_f to clk_q
      - setup
      - FF
-     - 469.2
+     - 432.1
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``lane_rst_n[1]$_DFF_P_/D``
    * - clk_f to clk_q
      - hold
      - FF
-     - 37.7
+     - 61.3
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``u_bridge/cmd_addr[4]$_DFFE_PP_/D``
+     - ``u_bridge/ram_wdata[2]$_DFFE_PP_/D``
    * - clk_h to clk_f
      - setup
      - SS
-     - 345.7
+     - 334.2
      - ``u_polyphase/out[13]$_SDFFE_PP0P_/QN``
      - ``u_gearbox/block[13]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - hold
      - SS
-     - 233.7
+     - 251.2
      - ``u_polyphase/out[184]$_SDFFE_PP0P_/QN``
      - ``u_gearbox/block[184]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - setup
      - FF
-     - 564.9
+     - 544.0
      - ``u_polyphase/out[61]$_SDFFE_PP0P_/QN``
      - ``u_gearbox/block[61]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - hold
      - FF
-     - 99.3
+     - 127.2
      - ``u_polyphase/out[184]$_SDFFE_PP0P_/QN``
      - ``u_gearbox/block[184]$_SDFFE_PP0P_/D``
    * - clk_h to clk_q
      - setup
      - SS
-     - 597.9
+     - 599.2
      - ``scan_lockup_16_1/Q``
      - ``u_pair3/written[29]$_SDFFE_PP0P_/SI``
    * - clk_h to clk_q
      - hold
      - SS
-     - 185.1
+     - 183.8
      - ``u_lane7/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
      - ``u_lane7/u_regs/sat_count[2]$_SDFF_PN0_/D``
    * - clk_h to clk_q
      - setup
      - FF
-     - 660.7
-     - ``u_lane2/scan_lockup_0_0/Q``
-     - ``u_lane2/u_phase_loop/acc[11]$_DFF_P_/SI``
+     - 661.5
+     - ``u_lane5/scan_lockup_0_0/Q``
+     - ``u_lane5/u_phase_loop/acc[11]$_DFF_P_/SI``
    * - clk_h to clk_q
      - hold
      - FF
-     - 54.7
+     - 54.1
      - ``u_lane7/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
      - ``u_lane7/u_regs/sat_count[1]$_SDFF_PN0_/D``
    * - clk_q to clk_f
      - setup
      - SS
-     - 30.5
+     - 26.7
      - ``u_bridge/misaligned_clear$_SDFF_PP0_/QN``
      - ``u_clocks/misaligned$_SDFFE_PP0P_/D``
    * - clk_q to clk_f
      - hold
      - SS
-     - 545.2
+     - 538.1
      - ``u_clocks/rst_q$_DFF_P_/QN``
      - ``u_clocks/dp_reset_flag$_DFF_P_/D``
    * - clk_q to clk_f
      - setup
      - FF
-     - 364.0
+     - 362.3
      - ``u_bridge/misaligned_clear$_SDFF_PP0_/QN``
      - ``u_clocks/misaligned$_SDFFE_PP0P_/D``
    * - clk_q to clk_f
      - hold
      - FF
-     - 328.6
+     - 327.3
      - ``u_clocks/rst_q$_DFF_P_/QN``
      - ``u_clocks/dp_reset_flag$_DFF_P_/D``
    * - clk_q to clk_h
      - setup
      - SS
-     - 362.1
+     - 360.8
      - ``u_lane7/u_regs/taps[19]$_SDFFE_PN0P_/QN``
      - ``u_lane7/u_canceller/a_low[0][23]$_DFF_P_/D``
    * - clk_q to clk_h
      - hold
      - SS
-     - 116.5
+     - 118.3
      - ``u_lane2/u_regs/taps[16]$_SDFFE_PN0P_/QN``
      - ``u_lane2/u_canceller/a_high[0][0]$_DFF_P_/D``
    * - clk_q to clk_h
      - setup
      - FF
-     - 1006.7
+     - 1006.1
      - ``u_lane7/u_regs/taps[37]$_SDFFE_PN0P_/QN``
      - ``u_lane7/u_canceller/b_low[0][47]$_DFF_P_/D``
    * - clk_q to clk_h
      - hold
      - FF
-     - 10.4
+     - 11.5
      - ``u_lane2/u_regs/taps[16]$_SDFFE_PN0P_/QN``
      - ``u_lane2/u_canceller/a_high[0][0]$_DFF_P_/D``
 
@@ -317,25 +317,25 @@ Sessions
      - run time (s)
    * - func
      - SS
-     - -33.9
-     - 23.8
-     - 413646
-     - 264
+     - -36.3
+     - 9.4
+     - 413652
+     - 290
    * - func
      - FF
-     - 114.6
-     - -1.4
-     - 413646
-     - 272
+     - 137.1
+     - -1.6
+     - 413652
+     - 297
    * - shift
      - SS
-     - 4426.8
-     - 34.7
-     - 413646
-     - 223
+     - 4423.1
+     - 9.4
+     - 413652
+     - 239
    * - shift
      - FF
-     - 4561.6
-     - 0.0
-     - 413646
-     - 235
+     - 4573.6
+     - -1.6
+     - 413652
+     - 240

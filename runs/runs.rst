@@ -237,3 +237,14 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
      - 0
      - 9,518
      - signoff-stacker.rst
+   * - top, third pass, second ECO (clk_f repeater, reset clock buffers)
+     - stacker
+     - f03b467
+     - signoff run, FAIL on slack only
+     - -22
+     - -23
+     - -1.6
+     - 2,325
+     - 0
+     - 9,520
+     - signoff-stacker.rst

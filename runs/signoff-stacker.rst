@@ -1,6 +1,15 @@
 Top sign-off, first full run
 ============================
 
+Third pass, second ECO
+----------------------
+
+The first sign-off of the third pass (below) left electrical and clocks open, both from the clk_f wire that ran unrepeated 140 um from the trunk buffer to the gearbox's leaves, and from a BUFx2 that repair_design had left on a 112 um net. The ECO stage's func session (commit f03b467) now adds a repeater for the 9 leaves more than 60 um from the trunk, at x = 299 um beside the middle RAM pair, three buffers on the clock pins of ``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync``, and a BUFx4 for every long-wire BUFx2 that drives more than 80 um (7 of them). The ECO was run again from ``5_route.odb``: 31 hold buffers, 25 cells resized for setup, and its reroute ended at 0 violations. ``signoff run signoff/stacker.toml -j 10 --record`` then gave::
+
+    SIGNOFF FAIL stacker (not signed off): 26 passed; failed: slack, clocks, electrical
+
+electrical and clocks pass in every item and failed only on their pending rows, which are removed. slack fails by a few ps: setup -22.2 ps at SS on 2 endpoints (``u_clocks/rst_f`` to ``u_gearbox/dac_data[19]`` and ``[2]``) and hold -1.6 ps at FF on 3 (``u_clocks/align_count[1]`` to the scan input of ``rst_f``). The three buffers put ``rst_f`` at 144 ps against a clk_f mean of 148 ps, 64 ps later than before, where the port skew check needs 24 ps; and the ECO session read the reset path to the DAC registers 28 ps better than sign-off, so its setup repair left it alone. The next step is one or two buffers on ``rst_f`` alone, which the port allows, and a repair of that reset path, whose last gate drives 120 um to the DAC register. Flat timing of this layout: all 24 crossing slacks non-negative (lowest clk_q to clk_h hold at FF, +11.5 ps); clk_f skew 109.2 ps at SS (from 130.7); insertion of clk_h 446.1 ps and clk_q 429.6 ps at the latest top registers (limit 420 ps). ``make four-state`` and ``make scan-shift`` pass on its final netlists.
+
 Third pass
 ----------
 

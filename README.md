@@ -4,7 +4,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker](runs/stacker-final.png)
 
-The block is **not signed off**. The lane partition gives SIGNOFF PASS on its routed layout (third sign-off, commit 6d22925, `runs/signoff-lane.rst`). The top's third pass (port rows above the lanes, matched lane-pin buffers, commit 6d22925) passes 24 checks of `signoff run`, among them slack, routing, drc, lvs, gatesim, rtl, equiv and crossings, and fails only on two open items and on the pending rows that those passes left stale: electrical (1 pin over the slew limit at SS, 6 at FF) and clocks (clk_f port skew 80.5 ps against 44 ps), both from one unrepeated clk_f wire to the gearbox's leaves (`runs/signoff-stacker.rst`). All 24 flat crossing slacks are non-negative (`runs/crossings.rst`). The open items stand below and in `signoff/pending`. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not made.
+The block is **not signed off**. The lane partition gives SIGNOFF PASS on its routed layout (third sign-off, commit 6d22925, `runs/signoff-lane.rst`). The top's third pass (port rows above the lanes, matched lane-pin buffers, and an ECO that repeats the clk_f wire to the gearbox, commit f03b467) passes every check of `signoff run` but slack, which it misses by 22.2 ps of setup at SS on 2 endpoints and 1.6 ps of hold at FF on 3, all at `u_clocks/rst_f`, whose clock the ECO delays 30 ps more than the clk_f port skew needs (`runs/signoff-stacker.rst`). All 24 flat crossing slacks are non-negative (`runs/crossings.rst`). The open items stand below and in `signoff/pending`. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -25,17 +25,17 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 | channels between lanes | at most 12 um | 10.37 um, no cells | `make check-targets` |
 | die outline | 9,056 / 119,736 um2 | 51.84 x 174.69 um / 497.72 x 240.57 um (2.07:1) | floorplans, `goals` check |
 | synthesised top cells | at most 201,000 (1.5 x 134,000) | 74,382 | `build/stacker/1_synth_cells.txt` |
-| top sign-off, third pass (commit 6d22925) | SIGNOFF PASS | FAIL: electrical (1 slew pin at SS, 6 at FF) and clocks (clk_f port skew 80.5 ps) open; routing, drc and lvs pass but failed on their stale pending rows, since removed; 24 checks pass | `runs/signoff-stacker.rst` |
-| top setup / hold, func, worst corner | 0 ps | +11.6 ps (SS, DAC output) / +0.05 ps (FF) | `runs/signoff-stacker.rst` |
-| top setup / hold, shift, worst corner | 0 ps | +4,508 ps (SS) / +0.05 ps (FF) | `runs/signoff-stacker.rst` |
-| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | all 24 non-negative, lowest clk_q to clk_h hold at FF +10.4 ps | `runs/crossings.rst` |
-| insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 211 / 447 / 429 ps (means 177 / 421 / 400), clk_h and clk_q missed | `make flat-timing`, third pass |
-| insertion at lane flops, clk_h / clk_q, SS | 700 ps | 536 / 581 ps | `make flat-timing`, third pass |
-| skew at top flops, clk_f / clk_h / clk_q, SS | 80 ps | 131 (missed) / 72 / 54 ps; clk_f without its dividers and its 50 DAC port registers | `make flat-timing`, third pass |
-| skew across all lanes, clk_h / clk_q, SS | 100 ps | 74 / 60 ps | `make flat-timing`, third pass |
+| top sign-off, third pass with its second ECO (commit f03b467) | SIGNOFF PASS | FAIL on slack only (setup -22.2 ps at SS, 2 endpoints; hold -1.6 ps at FF, 3 endpoints; all at `u_clocks/rst_f`); electrical and clocks pass, their stale pending rows removed | `runs/signoff-stacker.rst` |
+| top setup / hold, func, worst corner | 0 ps | -22.2 ps (SS, rst_f to dac_data[19]) / -1.6 ps (FF, to rst_f/SI); first sign-off of the pass +11.6 / +0.05 ps | `runs/signoff-stacker.rst` |
+| top setup / hold, shift, worst corner | 0 ps | setup at least +4,500 ps (SS) / -1.6 ps (FF, to rst_f/SI) | `runs/signoff-stacker.rst` |
+| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | all 24 non-negative, lowest clk_q to clk_h hold at FF +11.5 ps | `runs/crossings.rst` |
+| insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 189 / 446 / 430 ps (means 164 / 420 / 401), clk_h and clk_q missed | `make flat-timing`, commit f03b467 |
+| insertion at lane flops, clk_h / clk_q, SS | 700 ps | 536 / 581 ps | `make flat-timing`, commit f03b467 |
+| skew at top flops, clk_f / clk_h / clk_q, SS | 80 ps | 109 (missed) / 72 / 54 ps; clk_f without its dividers and its 50 DAC port registers | `make flat-timing`, commit f03b467 |
+| skew across all lanes, clk_h / clk_q, SS | 100 ps | 74 / 60 ps | `make flat-timing`, commit f03b467 |
 | SLVT share | at most 32% of cells | 4.1% | `make check-targets` |
 | static IR drop, lane + top | at most 3% a rail | 1.23% (VDD), 1.17% (VSS) | `make check-targets` |
-| four-state reset, scan shift, clock phase on the final netlists | pass | pass | `make four-state scan-shift clock-phase-netlist`, third pass |
+| four-state reset, scan shift, clock phase on the final netlists | pass | pass (commit 0e05d08's layout; four-state and scan shift again on f03b467's) | `make four-state scan-shift clock-phase-netlist` |
 
 ## Layout of the repository
 
