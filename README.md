@@ -35,7 +35,7 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 | skew across all lanes, clk_h / clk_q, SS | 100 ps | 74 / 60 ps | `make flat-timing`, commit f03b467 |
 | SLVT share | at most 32% of cells | 4.1% | `make check-targets` |
 | static IR drop, lane + top | at most 3% a rail | 1.23% (VDD), 1.17% (VSS) | `make check-targets` |
-| four-state reset, scan shift, clock phase on the final netlists | pass | pass (commit 0e05d08's layout; four-state and scan shift again on f03b467's) | `make four-state scan-shift clock-phase-netlist` |
+| four-state reset, scan shift, clock phase on the final netlists | pass | pass (layouts of commits 0e05d08 and f03b467) | `make four-state scan-shift clock-phase-netlist` |
 
 ## Layout of the repository
 
