@@ -154,10 +154,12 @@ if {$mode eq "func"} {
 
     # clk_f reset registers later on their clock
     # u_clocks/rst_f and u_clocks/u_rst_sync/rst_n_sync reach the tready outputs, so the clocks
-    # check holds them within 44 ps of the mean clk_f arrival, which the 192 gearbox registers set;
-    # on the leaf at the trunk they were 80 ps early. Three buffers on their clock pins take them
-    # about 55 ps later; their paths to the clk_f, clk_h and clk_q registers keep hundreds of ps of
-    # setup and gain hold.
+    # check holds them within 5% of the period (44 ps) of the mean clk_f arrival, which the 192
+    # gearbox registers set; on the leaf at the trunk they were 80 ps early in the third pass.
+    # Three fixed buffers took them 64 ps later, and rst_f's reset path to the DAC registers, which
+    # are clocked early by design, then missed setup by 22 ps at SS. Buffers are now added one at a
+    # time until both registers stand 28 ps before the mean at SS, as this session reads it with
+    # the gearbox repeater in place; at most four.
     set pins {}
     foreach inst [$block getInsts] {
       if {[regexp {^u_clocks/(rst_f|u_rst_sync/rst_n_sync)\$} [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -167,11 +169,37 @@ if {$mode eq "func"} {
     if {[llength $pins] != 2} {
       error "eco: [llength $pins] clk_f reset registers found, expected rst_f and rst_n_sync"
     }
+    lassign [::clock_arrival::measure clk_f] - latencies means
+    set names [lmap iterm $pins {string cat [[$iterm getInst] getName] /CLK}]
+    set reset_pins {}
+    dict for {pin corners} $latencies {
+      if {[string map {\\ {}} [sta::get_full_name $pin]] in $names} {
+        lappend reset_pins $pin
+      }
+    }
+    if {[llength $reset_pins] != 2} {
+      error "eco: [llength $reset_pins] clk_f reset register clock pins found in the timer, expected 2"
+    }
+    set target [expr {[dict get $means SS] - 28e-12}]
+    proc reset_clock_arrival {pins} {
+      sta::worst_slack_cmd max
+      set times {}
+      foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        lappend times [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] clk_f SS]
+      }
+      return [tcl::mathfunc::min {*}$times]
+    }
     set net [[lindex $pins 0] getNet]
-    set leaf $net
-    $leaf setDoNotTouch 0
     lassign [[[lindex $pins 0] getInst] getLocation] x y
-    foreach step {1 2 3} {
+    set step 0
+    while 1 {
+      set arrival [reset_clock_arrival $reset_pins]
+      puts [format "eco: clk_f reset registers at %.1f ps with %d buffers, mean %.1f ps at SS" \
+        [expr {$arrival * 1e12}] $step [expr {[dict get $means SS] * 1e12}]]
+      if {$arrival >= $target || $step == 4} break
+      incr step
+      $net setDoNotTouch 0
       set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clk_f_reset_delay_$step]
       set output [odb::dbNet_create $block clk_f_reset_delay_$step]
       $output setSigType CLOCK
@@ -179,22 +207,15 @@ if {$mode eq "func"} {
       [$delay findITerm Y] connect $output
       $delay setLocation [expr {$x + $step * round(0.6 * $dbu)}] $y
       $delay setPlacementStatus PLACED
-      if {$net ne $leaf} {
-        $net setDoNotTouch 1
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $output
       }
+      $net setDoNotTouch 1
       set net $output
     }
-    $leaf setDoNotTouch 1
-    foreach pin $pins {
-      set old [$pin getNet]
-      set held [$old isDoNotTouch]
-      $old setDoNotTouch 0
-      $pin disconnect
-      $old setDoNotTouch $held
-      $pin connect $net
-    }
     $net setDoNotTouch 1
-    puts "eco: three buffers on the clocks of u_clocks/rst_f and rst_n_sync"
+    puts "eco: $step buffers on the clocks of u_clocks/rst_f and rst_n_sync"
 
     # long-wire buffers
     # repair_design sized one of its buffers for a 112 um net without its parasitics (336 ps of
@@ -219,9 +240,22 @@ if {$mode eq "func"} {
 
   # The lane's final extraction read one stream input's hold 12 ps below this session's figure
   # after its third ECO, so the lane repairs hold to 20 ps here.
-  if {$setup < 0 || $hold < 0} {
-    repair_timing -hold -hold_margin [expr {$level eq "lane" ? 20 : 5}] -max_buffer_percent 5
+  if {$level eq "lane" && ($setup < 0 || $hold < 0)} {
+    repair_timing -hold -hold_margin 20 -max_buffer_percent 5
     repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
+  # The top is judged after its clock edits. Its second ECO read the path from u_clocks/rst_f to
+  # the DAC registers 28 ps better than sign-off did (new nets have no parasitics in this
+  # session), so setup is repaired to 25 ps here.
+  if {$level eq "stacker"} {
+    lassign [worst] setup hold
+    puts [format "eco: func after the clock edits, setup %.1f ps, hold %.1f ps" $setup $hold]
+    if {$hold < 5} {
+      repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    }
+    if {$setup < 25} {
+      repair_timing -setup -setup_margin 25 -repair_tns 100
+    }
   }
 } else {
   # In shift mode the top's bus registers change at every scan_clk edge, so the lane's bus inputs
