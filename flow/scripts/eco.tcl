@@ -170,10 +170,9 @@ if {$mode eq "func"} {
       error "eco: [llength $pins] clk_f reset registers found, expected rst_f and rst_n_sync"
     }
     lassign [::clock_arrival::measure clk_f] - latencies means
-    set names [lmap iterm $pins {string cat [[$iterm getInst] getName] /CLK}]
     set reset_pins {}
     dict for {pin corners} $latencies {
-      if {[string map {\\ {}} [sta::get_full_name $pin]] in $names} {
+      if {[sta::sta_to_db_pin $pin] in $pins} {
         lappend reset_pins $pin
       }
     }
