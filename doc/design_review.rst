@@ -198,3 +198,24 @@ What was done with each finding before the top was built (trial 3 of ``runs/cloc
 - T5: the budget now counts the QN inverter. Storing the DAC bits inverted was not done, since it is an RTL change without a failing report.
 - T6: the table was rewritten from one run of the top. The lane trees are still quoted from the lane's own extracted parasitics, not from its Liberty view.
 - T7: open until the equiv and rtl checks of the new top have run. The rtl check's earlier failure was diagnosed as register recoding in synthesis, not the gates.
+
+Interface check after freeze
+----------------------------
+
+The interface specification was read against the RTL of the frozen design, port by port, register by register and for every place where requests meet, with a few short Icarus simulations of the divider stop, ``dac_sync`` around ``rst_n``, the ``SYNC_STATUS`` clear and the bridge across the end of its reset. Those simulations were not kept as tests. The interface specification and the specification were corrected where their text was stale. Two findings concern the RTL and stay open, since neither has a failing test at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding
+     - severity
+     - status
+   * - I1
+     - The bridge's guard against a request left over from before a reset cannot act, because its request synchroniser is reset together with the bridge. A request still high when ``rst_q`` ends was taken and performed in simulation. The ports cannot reach this today, since the AHB slave withdraws its request within about three hclk cycles of seeing the reset, so the specification now states the slave's withdrawal as the rule.
+     - minor
+     - Open. No RTL change after freeze without a failing test at the ports.
+   * - I2
+     - A write that clears ``SYNC_STATUS`` acts one clk_q edge after the bridge performs it, so a misaligned ``dac_sync`` pulse that sets the flag in the four clk_f edges before the clear is lost.
+     - minor
+     - Open. The interface specification gives the outcome.

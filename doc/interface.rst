@@ -1,7 +1,7 @@
 Douala-IFS interface specification
 ==================================
 
-This document gives what is seen at the stacker's ports and registers. The arithmetic behind the data is in the stacker specification (spec.rst).
+This document gives what is seen at the stacker's ports and registers. The arithmetic behind the data is given in the Douala-IFS stacker specification.
 
 Top ports
 ---------
@@ -58,13 +58,13 @@ Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded with 10 
      - clk_f
      - south
      - 578 ps against the pin
-     - four 12-bit samples, the earliest in [11:0]
+     - four 12-bit samples, the earliest in [11:0], zero from the fourth clk_f edge after ``rst_n`` falls until the datapath reset ends
    * - ``dac_frame``
      - out
      - clk_f
      - south
      - 578 ps against the pin
-     - high in the cycle that carries the first four samples of a block, which begins at the clk_f edge where clk_h and clk_q rise
+     - high in the cycle that carries the first four samples of a block, which begins at the clk_f edge where clk_h and clk_q rise, and low while the divided clocks are stopped
    * - ``dac_sync``
      - in
      - clk_f
@@ -116,7 +116,9 @@ Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded with 10 
 
 The SoC clocks its stream sources in phase with clk_q, whose phase the block gives at its boundary as ``dac_frame``. A stream sample is transferred at a clk_q edge at which both ``tvalid`` and ``tready`` are high. ``tvalid`` low in a cycle with ``tready`` high is an underflow and the lane takes zero.
 
-``ant_tready[k]`` and ``mon_tready[k]`` come from one clk_q flop for lane k (``lane_rst_n[k]``), which also drives the lane's ``rst_n``, so tready is high in exactly the cycles in which lane k takes a sample. The flop's output is gated by the asynchronously asserted clk_f part of the datapath reset. tready therefore falls as soon as ``rst_n`` is asserted, even while clk_q is stopped, and rises at the clk_q edge at which the datapath reset ends. The first sample is transferred at the next clk_q edge.
+``ant_tready[k]`` and ``mon_tready[k]`` come from one clk_q flop for lane k (``lane_rst_n[k]``), which also drives the lane's ``rst_n``, so lane k takes a sample at every clk_q edge that ends a cycle with tready high. The flop's output is gated by the asynchronously asserted clk_f part of the datapath reset. tready therefore falls as soon as ``rst_n`` is asserted, even while clk_q is stopped, and rises at the clk_q edge at which the datapath reset ends. The first sample is transferred at the next clk_q edge.
+
+While ``rst_n`` is asserted the divided clocks are stopped low. A divider caught in the high phase of clk_q finishes that phase, so both clocks are low from the fourth clk_f edge after ``rst_n`` falls and neither gives a short pulse. The last ``dac_frame`` cycle before the stop begins no later than the second clk_f edge after ``rst_n`` falls. Without a ``dac_sync`` pulse the clocks restart at the fifth or sixth clk_f edge after ``rst_n`` rises, depending on where it rises against clk_f, and the datapath reset ends 16 clk_q cycles later.
 
 Lane ports
 ----------
@@ -138,7 +140,7 @@ Lane ports
      - in
      - clk_q
      - south
-     - datapath reset, synchronous to clk_q
+     - datapath reset, synchronous to clk_q, from the top's flop ``lane_rst_n[k]``
    * - ``slot_id[2:0]``
      - in
      - static
@@ -153,12 +155,12 @@ Lane ports
      - out, in
      - clk_q
      - west
-     - x' to and from lane k-1
+     - x' to and from lane k-1 (``nbr_lo_in`` is zero in lane 0)
    * - ``nbr_out_hi[31:0]``, ``nbr_hi_in[31:0]``
      - out, in
      - clk_q
      - east
-     - x' to and from lane k+1
+     - x' to and from lane k+1 (``nbr_hi_in`` is zero in lane 7)
    * - ``syn_data[31:0]``
      - out
      - clk_h
@@ -198,7 +200,7 @@ Lane ports
 Top-to-lane buses
 ~~~~~~~~~~~~~~~~~
 
-``tap_data`` with ``tap_sel``, ``cal_data``, ``cfg_addr`` with ``cfg_wdata``, and ``pil_dwell`` each belong to a one-cycle strobe (``tap_load``, ``cal_load``, ``cfg_wen`` and ``pil_dwell_end``). A bus holds its value from two clk_q cycles before the strobe to two cycles after it, so the top starts a new transfer on one bus at most every five cycles. The lane captures a bus only in the cycle of its strobe.
+``tap_data`` with ``tap_sel``, ``cal_data``, ``cfg_addr`` with ``cfg_wdata``, and ``pil_dwell`` each belong to a one-cycle strobe (``tap_load``, ``cal_load``, ``cfg_wen`` and ``pil_dwell_end``). A bus holds its value from two clk_q cycles before the strobe to two cycles after it, so the top starts a new transfer on one bus at most every five cycles. The lane captures a bus only in the cycle of its strobe. ``tap_data`` and ``tap_sel`` are shared by the two lanes of a pair, and ``cfg_addr``, ``cfg_wdata`` and ``pil_dwell`` by all eight lanes. Each lane has strobes of its own, and ``cal_data`` is driven separately for each lane.
 
 ``cfg_rdata`` is the lane register that ``cfg_addr`` selects, registered in the lane. The top reads it in the fourth cycle after it changed ``cfg_addr``, since the address is timed as a two-cycle path.
 
@@ -252,7 +254,7 @@ Slave registers
      - 0
      - Q half of the correlation word last read at an I address
 
-These registers are cleared by ``hresetn`` and answer with no wait state, whatever the state of the datapath.
+These registers answer with no wait state, whatever the state of the datapath. ``CORR_Q`` is cleared by ``hresetn``. ``STATUS`` follows the datapath reset, and its end, within three hclk cycles, through a synchroniser that ``hresetn`` does not clear.
 
 Datapath registers
 ~~~~~~~~~~~~~~~~~~
@@ -281,7 +283,7 @@ Every access from 0x0100 upwards crosses to clk_q through the bridge and inserts
    * - 0x010C
      - ``CAL_RELOAD``
      - WO
-     - a write of any value starts the calibration loader with the current ``CAL_INDEX``
+     - a write of any value starts the calibration loader with the current ``CAL_INDEX``, and a read returns zero
    * - 0x0110
      - ``ADAPT_MU``
      - RW
@@ -343,7 +345,7 @@ Lane registers
    * - 0x14
      - ``STATUS``
      - RO
-     -
+     - k
      - [2:0] slot_id, [7:4] current dwell index
    * - 0x18
      - ``SAT_COUNT``
@@ -381,12 +383,12 @@ Counters saturate at 0xFFFF and any write to a counter clears it. ``RC`` marks s
 Correlation RAM window
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Word w (0 to 127, {slot bit, tap, tone}) of pair p is read at 0x2000 + 0x400 p + 8w (I) and +4 (Q). A read at the I address reads the whole 64-bit word in one port cycle, returns I and keeps Q in ``CORR_Q``. A read at the Q address returns ``CORR_Q`` from the slave with no datapath access. Both halves of a word read as I then Q therefore always come from one dump. A write anywhere in the window gets ERROR.
+Word w (0 to 127, {slot bit, tap, tone}) of pair p is read at 0x2000 + 0x400 p + 8w (I) and +4 (Q). A read at the I address reads the whole 64-bit word in one port cycle, returns I and keeps Q in ``CORR_Q``. A read at the Q address returns ``CORR_Q`` from the slave with no datapath access. Both halves of a word read as I then Q therefore always come from one dump. A write anywhere in the window gets ERROR. A word that no dump has written since power-up reads as undefined.
 
 Calibration RAM window
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Entry e (0 to 255) of pair p is at 0x4000 + 0x800 p + 8e for antenna 2p and +4 for antenna 2p+1. A read returns the 32-bit coefficient. A write of one coefficient is a read, merge and write of the 64-bit word in the pair controller.
+Entry e (0 to 255) of pair p is at 0x4000 + 0x800 p + 8e for antenna 2p and +4 for antenna 2p+1. A read returns the 32-bit coefficient. A write of one coefficient is a read, merge and write of the 64-bit word in the pair controller. No reset clears the calibration RAMs, and their contents are undefined at power-up.
 
 Wait states and errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -408,11 +410,11 @@ Requests that meet
    * - 64-bit correlation word read over the 32-bit bus
      - I read first moves the whole word, Q read returns the held half, so both halves come from one dump
    * - correlation RAM, dump writes of the two lanes of a pair
-     - never in the same cycle, since lane 2p+1 dumps CANCEL_TAPS cycles after lane 2p
+     - never in the same cycle while both lanes have the same ``LOOP_DELAY``, since lane 2p+1 then dumps CANCEL_TAPS cycles after lane 2p. If different delays bring two writes into one cycle, the word of lane 2p+1 is written and that of lane 2p is lost
    * - calibration RAM, loader against an AHB access
      - the loader has priority, and the AHB access waits at most one loader cycle
    * - calibration RAM, AHB write (read, merge, write) against a loader request
-     - the loader waits for the two cycles of the merge, so it reads the merged word
+     - a loader request that comes after the merge's read waits for its write, so it reads the merged word
    * - ``CAL_INDEX`` or ``CAL_RELOAD`` written while a load is still waiting for the RAM
      - one load, of the entry that ``CAL_INDEX`` holds when the loader reads the RAM
    * - top's copy of a tap written in one clk_q cycle by software, the adaptation and the calibration loader (tap 0)
@@ -420,25 +422,31 @@ Requests that meet
    * - tap loads of a pair waiting for the tap bus
      - sent one at a time, lane 2p before lane 2p+1 and the lower tap first, each with the top's copy as it is when its transfer starts
    * - setting written mid-dwell (``DWELL_SEL``, lane ``CTRL``, ``PILOT_AMP``, ``LOOP_DELAY``, ``LOOP_MU``, ``CORR_SHIFT``)
-     - takes effect at the next dwell boundary, and a second write in the same dwell replaces the first
+     - takes effect at the next dwell boundary, and a second write in the same dwell replaces the first. At the boundary itself, a lane setting strobed after the clk_q cycle of ``pil_dwell_end``, or a ``DWELL_SEL`` write performed in that cycle or later, waits for the following boundary
    * - tap written mid-dwell (software, calibration load, phase loop or adaptation)
-     - goes to the lane's shadow and becomes active at the next dwell boundary, and the last write in the dwell wins
+     - goes to the lane's shadow and becomes active at the next dwell boundary, and the last write in the dwell wins. A tap strobed more than two clk_q cycles after ``pil_dwell_end`` waits for the following boundary
+   * - ``CTRL.adapt_en`` cleared while a sweep runs
+     - the sweep completes and sends its tap loads, and no further sweep starts while the bit is clear
    * - calibration load that overtakes a tap-0 write still on the tap bus
      - the top sends its copy again, so the lane ends on the top's copy
    * - tap 0 loaded in one cycle by ``cal_load``, ``tap_load`` and the phase loop
      - ``cal_load`` wins over ``tap_load``, which wins over the phase-loop step
    * - counter written in a cycle with new events
      - the counter is cleared and keeps the events of that cycle
-   * - ``SYNC_STATUS`` cleared in the clk_f cycle in which a misaligned sync pulse is captured
-     - the flag stays set
+   * - ``SYNC_STATUS`` cleared while a misaligned sync pulse sets the flag
+     - the write clears the flag at the clk_q rising edge after the one at which the bridge performs it. A pulse that sets the flag at that same edge keeps it set, and one that sets it at any of the four clk_f edges before is lost
+   * - ``dac_sync`` pulse against ``rst_n``
+     - a pulse captured while ``rst_n`` is asserted or up to the third clk_f edge after it rises is ignored, since the reset still holds the divider, and the clocks restart from the release of ``rst_n``. A pulse captured from the fifth edge on, while the datapath reset lasts, aligns the clocks and restarts the stretcher. At the fourth edge either can happen, depending on where ``rst_n`` rises against clk_f
+   * - stream sample offered at the clk_q edge after ``rst_n`` is asserted
+     - not transferred, since tready is already low. clk_q can still rise once before the clocks stop, and whatever a lane registers at that edge is cleared by the reset
    * - AHB access to the datapath while ``rst_n`` holds it in reset
      - ERROR response, pending or new, while the slave registers still answer with OKAY
    * - any RAM access (dump write, sweep read, calibration load or bridge access) from the assertion of ``rst_n`` until the datapath reset ends
      - none takes place. Every RAM enable is held low by clk_q registers, the clk_q reset synchroniser from the assertion of ``rst_n`` and the clk_q reset register from the first clk_q edge after the clocks restart, so an access cut off by the clock stop is not completed when they restart
    * - ``rst_n`` asserted while an access waits on the bridge
-     - the access ends with ERROR, and after the reset the clk_q side ignores the request it saw before the reset ended, so a write is performed at most once, before the reset
+     - the access ends with ERROR once the slave's synchroniser shows the reset. The slave then withdraws its request and raises none until the reset has ended, so a write is performed at most once and never after the reset
    * - ``hresetn`` asserted while an access waits on the bridge
-     - the bus transfer is abandoned. A request the clk_q side has already seen completes once, and no other write is performed
+     - the bus transfer is abandoned. A request the clk_q side has already seen completes once, no other write is performed, and the next datapath access waits until its acknowledge has fallen
    * - AHB transfer in the first hclk cycle after ``hresetn`` ends
      - accepted and performed
    * - AHB access in the first cycle after the datapath reset ends

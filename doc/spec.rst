@@ -3,7 +3,7 @@ Douala-IFS stacker specification
 
 The stacker takes eight complex antenna streams at 281.25 MS/s and places each in its own odd-stacked slot of a 2.25 GHz real IF. Slot k (k = 0 to 7) is centred at (2k+1) x 140.625 MHz and is 281.25 MHz wide, of which the antenna signal uses the central 200 MHz. The IF is delivered to a 4.5 GS/s DAC as four 12-bit samples per clk_f cycle. Each lane adds a pilot tone to its antenna stream, pre-cancels the leakage between its slot and its neighbours, and measures that leakage on a loop-back monitor stream. The top synthesises the IF with an inverse-FFT filter bank, adapts the neighbour taps and drives the DAC.
 
-Ports, registers and the outcome of colliding requests are given in the interface specification (interface.rst). Integration notes are in integration.rst and the review of the plan in design_review.rst.
+Ports, registers and the outcome of colliding requests are given in the Douala-IFS interface specification. The integration notes and the design review of the plan are documents of their own.
 
 Levels and units
 ----------------
@@ -262,7 +262,7 @@ Memories
      - calibration of antennas 2p and 2p+1, 256 temperature and carrier entries
      - antenna 2p in [31:0], antenna 2p+1 in [63:32]
 
-The memories run on clk_q and sit behind wrappers in ``rtl/lib`` with models of the project's own. Their contents are not cleared by any reset and are undefined at power-up. Each correlation word has a written flag in flops, cleared by ``rst_n`` and set by the dump. The calibration loader runs only after software has written ``CAL_INDEX`` or ``CAL_RELOAD``, so an unwritten calibration entry is never sent unless software asks for it. Every RAM enable is gated by the datapath reset.
+The memories run on clk_q and sit behind wrappers in ``rtl/lib`` with models of the project's own. Their contents are not cleared by any reset and are undefined at power-up. Each correlation word has a written flag in flops, cleared by ``rst_n`` and set by the dump. The calibration loader runs only after software has written ``CAL_INDEX`` or ``CAL_RELOAD``, so an unwritten calibration entry is never sent unless software asks for it. Every RAM enable is gated by the clk_q reset register ``rst_q`` and the clk_q reset synchroniser (see Resets).
 
 Calibration loader
 ~~~~~~~~~~~~~~~~~~
@@ -310,7 +310,7 @@ The divider has two plain clk_f flops, ``div_h`` and ``div_q``. ``div_h`` toggle
 Alignment to the converter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dac_sync`` is captured by one clk_f flop. A sync pulse captured during the datapath reset sets the divider phase: from the capture edge the divider's next state is forced to 00 wherever its natural next state has q = 0, and it is held at 00 until the fourth clk_f edge after the capture edge, at which both clocks rise. This only lengthens low phases, so no short pulse appears. The sync pulse also restarts the reset stretcher. dac_frame is thereafter high in the cycle that begins four clk_f edges after each edge that captures an aligned sync pulse. Every clk_f edge that captures ``dac_sync`` high counts as a pulse.
+``dac_sync`` is captured by one clk_f flop. A pulse captured while ``rst_n`` is asserted, or up to the third clk_f edge after it rises, is ignored, because the reset still holds the divider. At the fourth edge the outcome depends on where ``rst_n`` rises against clk_f. A sync pulse captured later in the datapath reset sets the divider phase: from the capture edge the divider's next state is forced to 00 wherever its natural next state has q = 0, and it is held at 00 until the fourth clk_f edge after the capture edge, at which both clocks rise. This only lengthens low phases, so no short pulse appears. The sync pulse also restarts the reset stretcher. dac_frame is thereafter high in the cycle that begins four clk_f edges after each edge that captures an aligned sync pulse. Every clk_f edge that captures ``dac_sync`` high counts as a pulse.
 
 Outside the datapath reset ``dac_sync`` changes no clock. A pulse captured at an edge E is aligned if the divider rises at edge E + 4, and a pulse that is not aligned sets the sticky flag ``SYNC_STATUS.misaligned``. Realigning a running datapath would cut a clk_q cycle short while its paths are timed at the full period, so the converter must instead assert ``rst_n`` and repeat the sync pulse.
 
@@ -484,7 +484,7 @@ The clk_f reset synchroniser is cleared asynchronously by ``rst_n``. Its output 
    * - ``u_clocks/rst_q``
      - clk_q
      - ``rst_f``
-     - every lane's ``rst_n``, the top's clk_q logic, the RAM enables, ``dp_reset``
+     - the top's clk_q logic, the RAM enables, ``dp_reset``
    * - ``u_clocks/u_rst_sync_q``
      - clk_q
      - cleared by ``rst_n``, released after two clk_q edges
@@ -492,7 +492,7 @@ The clk_f reset synchroniser is cleared asynchronously by ``rst_n``. Its output 
    * - ``lane_rst_n[k]`` (``g_ready[k]``)
      - clk_q
      - ``rst_f``
-     - ``ant_tready[k]`` and ``mon_tready[k]``
+     - lane k's ``rst_n``, ``ant_tready[k]`` and ``mon_tready[k]``
 
 Because the clocks stop before ``rst_f`` is set, ``rst_q`` sees a reset only at the first clk_q edge after the clocks restart. Every RAM enable is therefore gated by ``rst_q`` together with the clk_q reset synchroniser, which is cleared by ``rst_n`` and released two clk_q edges after the restart. No RAM access takes place from the assertion of ``rst_n`` until ``rst_q`` ends the datapath reset, and every enable path starts at a clk_q register.
 
@@ -545,13 +545,13 @@ The checker holds the design to these bounds, which follow from the statements a
      - pass
    * - both resets together at their minimum lengths, from a random state
      - ``min_both:1`` to ``:3`` (as the two rows above)
-     - pass, and ``stop_pulse`` in ``min_both:2``
+     - pass
    * - while ``rst_n`` is asserted the dividers stop low
      - every run with ``rst_n`` (``divider_stop``)
      - pass
    * - the divided clocks stop at a clk_f edge with no short pulse
      - ``release_phase:1`` and ``:2``, and every run with ``rst_n`` (``stop_pulse``, ``short_pulse``)
-     - fail: clk_q is high for one clk_f period when ``rst_n`` stops the divider in state 11, in 4 of the 16 resets of ``release_phase``
+     - pass
    * - the stretcher holds the datapath reset for 16 clk_q cycles of running clock
      - every run with ``rst_n`` (DAC monitor)
      - pass
@@ -587,12 +587,12 @@ The checker holds the design to these bounds, which follow from the statements a
      - pass
    * - ``rst_n`` in each phase of a bridge transfer: a write is performed at most once, before the reset, and the bridge then takes the next request
      - ``bridge_rst_n:1`` and ``:2`` (``write_once``, ``first_ahb``, ``phase_cover``), ``test=reset_datapath``
-     - pass, and ``stop_pulse`` in both runs
+     - pass
    * - ``hresetn`` in each phase of a bridge transfer: a request that the clk_q side has seen completes once, no other write is performed, and the next request waits for the acknowledge to fall
      - ``bridge_hresetn:1`` and ``:2`` (``write_once``, ``first_ahb``, ``phase_cover``), ``test=reset_ahb``
      - pass
 
-The results are those of the last run of the RTL. A check listed in ``RESET_KNOWN_MISSES`` (``tests/sim.mk``) is reported and does not fail CI, and a listed check that no run shows any more fails it. ``stop_pulse`` is listed until the divider is fixed. Runs named ``test=...`` belong to the main testbench and the sign-off command's bench.
+The results are those of the last run of the RTL (``make reset-bench``, 20 runs pass). A check listed in ``RESET_KNOWN_MISSES`` (``tests/sim.mk``) is reported and does not fail CI, and a listed check that no run shows any more fails it. The list is empty since the divider stop was changed after freeze, which ``stop_pulse`` had found. Runs named ``test=...`` belong to the main testbench and the sign-off command's bench.
 
 Two statements have no run. The clk_q side's refusal of a request that is still high when its reset ends cannot be reached from the ports, because the slave withdraws its request within three hclk cycles of the datapath reset, which lasts at least 16 clk_q cycles. The written flags of the correlation words are not read back after ``rst_n``.
 
