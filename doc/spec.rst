@@ -133,7 +133,7 @@ This is the real part of an odd-frequency 16-point inverse DFT. The RTL may regr
     acc          = sum over l = 0..3 of g[16 l + p] v_(r-l)[p]
     out[16r + p] = sat12(rnd((-1)^r acc, 13))
 
-Blocks before sample 0 are zero. The factor (-1)^r comes from the odd stacking, since the slot centres are odd multiples of half the sample rate of a block. A full-scale complex sine in one slot (|y| = 32767) gives a real output of about 1,024 peak. Note that ``C[k][0]`` is 2048 and needs 13 bits. The constants have 11 and 10 fraction bits, which keeps their error near -66 dB and -73 dB, below the 12-bit output's resolution, and halves the adders of the constant multipliers against 15-bit constants. The prototype is a Kaiser-windowed sinc (beta 5, cut-off at fs/2) rounded to integers. It attenuates the image of a slot at the centre of its neighbour by 53 dB, but only by 13 dB at the neighbour's band edge. Averaged over the in-band tones this image is -25.5 dB, falling from -18 dB at tone 3 to below -45 dB in mid-band. The canceller's taps are flat across the band, so they remove the flat coupling between slots of the analog path, and the prototype's frequency-dependent image is a limit of the short prototype that they cannot remove (the reference model reaches -26.6 dB with the best flat taps).
+Blocks before sample 0 are zero. The factor (-1)^r comes from the odd stacking, since the slot centres are odd multiples of half the sample rate of a block. A full-scale complex sine in one slot (``|y| = 32767``) gives a real output of about 1,024 peak. Note that ``C[k][0]`` is 2048 and needs 13 bits. The constants have 11 and 10 fraction bits, which keeps their error near -66 dB and -73 dB, below the 12-bit output's resolution, and halves the adders of the constant multipliers against 15-bit constants. The prototype is a Kaiser-windowed sinc (beta 5, cut-off at fs/2) rounded to integers. It attenuates the image of a slot at the centre of its neighbour by 53 dB, but only by 13 dB at the neighbour's band edge. Averaged over the in-band tones this image is -25.5 dB, falling from -18 dB at tone 3 to below -45 dB in mid-band. The canceller's taps are flat across the band, so they remove the flat coupling between slots of the analog path, and the prototype's frequency-dependent image is a limit of the short prototype that they cannot remove (the reference model reaches -26.6 dB with the best flat taps).
 
 .. list-table:: Prototype g[16 l + p]
    :header-rows: 1
@@ -239,7 +239,7 @@ When the dump slots of a lane pair have passed, at least one lane of the pair ha
     delta  = rnd(g * cal_k, 15 + ADAPT_MU)
     t_j    = (sat16(t_j.I - delta.I), sat16(t_j.Q - delta.Q))
 
-msb(x) is the position of the highest set bit (msb(0) is taken as 0). The shift by s brings the own word to 15 bits, so q is the ratio of the two words scaled by |b'|^2 / 2^15, which lies between 2^13 and 2^16. The normalisation removes the per-tone phase of the analog path (its magnitude is only coarse, which scales the step size of each tone by up to eight). The image tap's word lies at -f, so it is normalised by the own word of tone 15 - m, which lies within half a tone spacing of -f. The product with the lane's calibration coefficient cal_k (the value last sent on ``cal_data``, 1.0 after ``rst_n``) keeps the update stable whatever the phase of the own tap. ``ADAPT_MU`` (0 to 15) sets the step. The loop is a delayed LMS, since a sweep sums words up to 15 dwells old, and it is stable for ``ADAPT_MU`` of 6 and more. In the reference model's closed loop, 4 diverges, 5 oscillates and 6 settles in about 22 dwells. ``REF``, ``ADAPT_MU`` and the top's ``CTRL`` are read when they are used and take effect when written.
+msb(x) is the position of the highest set bit (msb(0) is taken as 0). The shift by s brings the own word to 15 bits, so q is the ratio of the two words scaled by ``|b'|^2 / 2^15``, which lies between 2^13 and 2^16. The normalisation removes the per-tone phase of the analog path (its magnitude is only coarse, which scales the step size of each tone by up to eight). The image tap's word lies at -f, so it is normalised by the own word of tone 15 - m, which lies within half a tone spacing of -f. The product with the lane's calibration coefficient cal_k (the value last sent on ``cal_data``, 1.0 after ``rst_n``) keeps the update stable whatever the phase of the own tap. ``ADAPT_MU`` (0 to 15) sets the step. The loop is a delayed LMS, since a sweep sums words up to 15 dwells old, and it is stable for ``ADAPT_MU`` of 6 and more. In the reference model's closed loop, 4 diverges, 5 oscillates and 6 settles in about 22 dwells. ``REF``, ``ADAPT_MU`` and the top's ``CTRL`` are read when they are used and take effect when written.
 
 The phase loop's t_0 and the adaptation's t_j are the latest values, that is the shadows. The sweep is a read-modify-write of the top's copy of each tap, followed by a tap load into the lane's shadow. Its RAM reads yield to AHB reads of the correlation RAM, each of which delays it by one cycle. A sweep starts in the cycle after a burst of dump writes ends, and a burst that ends during a sweep starts one more, so a lane whose ``corr_en`` is clear still has its taps updated from its older words when the other lane of its pair dumps. The sweep runs on one multiplier per pair. With its tap loads it takes at most 60 + 100 (CANCEL_TAPS - 1) clk_q cycles after the dump when no other request meets it (160 at two taps), so with ``LOOP_DELAY`` at most L - 192 at two taps the updates of the window of dwell t become active at the start of dwell t + 2, as do the phase loop's. Three and four taps need a longer dwell or a shorter delay in the same proportion.
 
