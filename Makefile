@@ -57,6 +57,6 @@ own-checks: flat-timing check-targets four-state scan-shift clock-phase-netlist
 signoff-lane: build/lane/6_final.odb build/lane/6_final.gds
 	signoff run signoff/lane.toml -j $(THREADS) --record --out build/signoff/lane
 
-signoff-stacker: build/stacker/6_final.odb build/stacker/6_final.gds build/lane/6_final.gds
+signoff-stacker: build/stacker/6_final.odb build/stacker/6_final.gds build/lane/6_final.gds build/lane/lane_TT.lib build/lane/lane_FF.lib
 	signoff run signoff/stacker.toml -j $(THREADS) --record --out build/signoff/stacker
 

@@ -166,6 +166,8 @@ check-floorplan-stacker: build/stacker/4_place.odb
 	openroad -no_init -threads $(THREADS) -python -exit flow/check_floorplan.py stacker
 
 # clock tree, routing, ECO and final views, both levels
+# From the clock tree on, the top loads the lane's fast view beside its slow one, so the stacker's
+# tree stamp carries it.
 KLAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 CELL_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
@@ -219,7 +221,7 @@ $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.png
 endef
 
 $(eval $(call layout_stages,lane,,,))
-$(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/stacker_dac.tcl,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/lane/lane.lef,build/lane/6_final.gds))
+$(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/stacker_dac.tcl build/lane/lane_FF.lib,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/lane/lane.lef,build/lane/6_final.gds))
 .PHONY: lane-cts lane-route lane-eco lane-final stacker-cts stacker-route stacker-eco stacker-final
 
 # top views, one session a corner
@@ -227,7 +229,7 @@ build/stacker/abstract.stamp: flow/scripts/abstract.tcl flow/scripts/libraries.t
 	$(stamp)
 build/stacker/stacker_SS.lib build/stacker/stacker.lef &: build/stacker/6_final.odb build/stacker/abstract.stamp
 	VIEW_DB=build/stacker/6_final.odb CORNER=SS $(call openroad,stacker,abstract,7_abstract_SS)
-build/stacker/stacker_TT.lib: build/stacker/6_final.odb build/stacker/abstract.stamp
+build/stacker/stacker_TT.lib: build/stacker/6_final.odb build/stacker/abstract.stamp build/lane/lane_TT.lib
 	VIEW_DB=build/stacker/6_final.odb CORNER=TT $(call openroad,stacker,abstract,7_abstract_TT)
 build/stacker/stacker_FF.lib: build/stacker/6_final.odb build/stacker/abstract.stamp
 	VIEW_DB=build/stacker/6_final.odb CORNER=FF $(call openroad,stacker,abstract,7_abstract_FF)
