@@ -194,8 +194,8 @@ build/$(1)/final.stamp: flow/scripts/final.tcl flow/scripts/extract.tcl flow/scr
   sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
 	$$(stamp)
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef \
-  build/$(1)/6_final_func.sdc build/$(1)/6_final_shift.sdc &: build/$(1)/5_eco.odb build/$(1)/final.stamp
-	INPUT=build/$(1)/5_eco.odb $$(call openroad,$(1),final,6_final)
+  build/$(1)/6_final_func.sdc build/$(1)/6_final_shift.sdc &: $(FINAL_INPUT_$(1)) build/$(1)/final.stamp
+	INPUT=$(FINAL_INPUT_$(1)) $$(call openroad,$(1),final,6_final)
 	INPUT=build/$(1)/6_final.odb OUTPUT=build/$(1)/6_final.spef $$(call openroad,$(1),extract,6_final_extract)
 	MODE=func $$(call openroad,$(1),final_sdc,6_final_sdc_func)
 	MODE=shift $$(call openroad,$(1),final_sdc,6_final_sdc_shift)
@@ -220,9 +220,23 @@ $(1)-eco: build/$(1)/5_eco.odb
 $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.png
 endef
 
+# The top takes a second ECO round on a full extraction of the first.
+FINAL_INPUT_lane = build/lane/5_eco.odb
+FINAL_INPUT_stacker = build/stacker/5_eco_round.odb
+
 $(eval $(call layout_stages,lane,,,))
 $(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/stacker_dac.tcl build/lane/lane_FF.lib,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/lane/lane.lef,build/lane/6_final.gds))
 .PHONY: lane-cts lane-route lane-eco lane-final stacker-cts stacker-route stacker-eco stacker-final
+
+build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
+  flow/scripts/libraries.tcl sdc/stacker_func.sdc sdc/stacker_shift.sdc FORCE
+	$(stamp)
+build/stacker/5_eco_round.odb: build/stacker/5_eco.odb build/stacker/eco_round.stamp
+	INPUT=build/stacker/5_eco.odb OUTPUT=build/stacker/5_eco.spef $(call openroad,stacker,extract,5_eco_extract)
+	MODE=func $(call openroad,stacker,eco_round,5_eco_round_func)
+	MODE=shift $(call openroad,stacker,eco_round,5_eco_round)
+stacker-eco-round: build/stacker/5_eco_round.odb
+.PHONY: stacker-eco-round
 
 # top views, one session a corner
 build/stacker/abstract.stamp: flow/scripts/abstract.tcl flow/scripts/libraries.tcl sdc/stacker_func.sdc FORCE

@@ -1,0 +1,197 @@
+# second ECO round of the top, on a full extraction of the first
+# The first round times the nets that it adds without parasitics. Its clk_f gearbox repeater
+# drives 140 um of new wire, so that session read the clk_f mean 60 ps early and left the reset
+# registers on the tready ports where the clocks check fails them. This round starts from an
+# extraction of every net and routes only the nets that it touches.
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set corners {SS FF}
+read_db [expr {$mode eq "func" ? "build/$level/5_eco.odb" : "build/$level/5_eco_round_func.odb"}]
+source flow/scripts/libraries.tcl
+set ::clock_tree_built 1
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+foreach corner_name $corners {
+  read_spef -corner $corner_name build/$level/5_eco.spef
+}
+read_sdc sdc/${level}_${mode}.sdc
+set_propagated_clock [all_clocks]
+
+source flow/scripts/routing_layers.tcl
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# nets that the func session left without wires get new guides in this session too
+if {$mode eq "shift"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set iterm [lindex [$net getITerms] 0]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $held
+  }
+}
+
+proc worst {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+lassign [worst] setup hold
+puts [format "eco round: $mode setup %.1f ps, hold %.1f ps" $setup $hold]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+if {$mode eq "func"} {
+  # clk_f reset registers later on their clock
+  # u_clocks/rst_f and u_clocks/u_rst_sync/rst_n_sync reach the tready outputs, so the clocks
+  # check holds them within 44 ps (5% of the period) of the mean clk_f arrival at every corner.
+  # Buffers go on their shared clock pin net one at a time until both stand within 30 ps of the
+  # mean at SS and at FF, at most four.
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_clocks/(rst_f|u_rst_sync/rst_n_sync)\$} [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  if {[llength $pins] != 2 || [[lindex $pins 0] getNet] ne [[lindex $pins 1] getNet]} {
+    error "eco round: expected rst_f and rst_n_sync on one clock net"
+  }
+  lassign [::clock_arrival::measure clk_f] - latencies means
+  set reset_pins {}
+  dict for {pin corners_time} $latencies {
+    if {[sta::sta_to_db_pin $pin] in $pins} {
+      lappend reset_pins $pin
+    }
+  }
+  if {[llength $reset_pins] != 2} {
+    error "eco round: [llength $reset_pins] reset register clock pins found in the timer, expected 2"
+  }
+  proc early_by {pins means} {
+    sta::worst_slack_cmd max
+    set early -1
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] clk_f] {
+        set early [expr {max($early, [dict get $means $corner] - $time)}]
+      }
+    }
+    return $early
+  }
+  set net [[lindex $pins 0] getNet]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  set step 0
+  while 1 {
+    set early [early_by $reset_pins $means]
+    puts [format "eco round: clk_f reset registers %.1f ps before the mean with %d buffers (mean %.1f ps at SS, %.1f ps at FF)" \
+      [expr {$early * 1e12}] $step [expr {[dict get $means SS] * 1e12}] [expr {[dict get $means FF] * 1e12}]]
+    if {$early <= 30e-12 || $step == 4} break
+    incr step
+    $net setDoNotTouch 0
+    set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clk_f_reset_round_$step]
+    set output [odb::dbNet_create $block clk_f_reset_round_$step]
+    $output setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $output
+    $delay setLocation [expr {$x + $step * round(0.6 * $dbu)}] $y
+    $delay setPlacementStatus PLACED
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    $net setDoNotTouch 1
+    set net $output
+  }
+  $net setDoNotTouch 1
+
+  lassign [worst] setup hold
+  puts [format "eco round: func after the clock edits, setup %.1f ps, hold %.1f ps" $setup $hold]
+  if {$hold < 5} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  }
+  if {$setup < 10} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+  }
+} else {
+  # scan_en is left free so that the gated registers are timed, as in the first round
+  unset_case_analysis [get_ports scan_en]
+  lassign [worst] setup hold
+  puts [format "eco round: shift with scan_en free, setup %.1f ps, hold %.1f ps" $setup $hold]
+  if {$hold < 5} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  }
+}
+lassign [worst] setup hold
+puts [format "eco round: $mode after repair, setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net on a new, moved or resized cell are removed
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco round: $mode [dict size $touched] nets to route again"
+global_route -end_incremental {*}[lrange $congestion 2 end]
+if {$mode eq "func"} {
+  write_db build/$level/5_eco_round_func.odb
+  exit
+}
+
+set route_options [list -output_drc build/$level/5_eco_round_drc.rpt -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_options
+
+# nets left with violations lose their wires and are routed again
+foreach round {1 2} {
+  set names {}
+  set file [open build/$level/5_eco_round_drc.rpt]
+  while {[gets $file line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  if {![llength $names]} break
+  puts "eco round: reroute $round, [llength $names] nets with violations: $names"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental {*}[lrange $congestion 2 end]
+  detailed_route {*}$route_options
+}
+write_db build/$level/5_eco_round.odb
