@@ -51,63 +51,65 @@ if {$mode eq "func"} {
   # clk_f reset registers later on their clock
   # u_clocks/rst_f and u_clocks/u_rst_sync/rst_n_sync reach the tready outputs, so the clocks
   # check holds them within 44 ps (5% of the period) of the mean clk_f arrival at every corner.
-  # Buffers go on their shared clock pin net one at a time until both stand within 30 ps of the
-  # mean at SS and at FF, at most four.
+  # Each gets buffers on its clock pin, one at a time, until it stands within 30 ps of the mean at
+  # SS and at FF, at most four.
   set pins {}
   foreach inst [$block getInsts] {
     if {[regexp {^u_clocks/(rst_f|u_rst_sync/rst_n_sync)\$} [$inst getName]] && [[$inst getMaster] isSequential]} {
       lappend pins [$inst findITerm CLK]
     }
   }
-  if {[llength $pins] != 2 || [[lindex $pins 0] getNet] ne [[lindex $pins 1] getNet]} {
-    error "eco round: expected rst_f and rst_n_sync on one clock net"
+  if {[llength $pins] != 2} {
+    error "eco round: [llength $pins] clk_f reset registers found, expected rst_f and rst_n_sync"
   }
   lassign [::clock_arrival::measure clk_f] - latencies means
-  set reset_pins {}
+  set timer_pins {}
   dict for {pin corners_time} $latencies {
     if {[sta::sta_to_db_pin $pin] in $pins} {
-      lappend reset_pins $pin
+      dict set timer_pins [sta::sta_to_db_pin $pin] $pin
     }
   }
-  if {[llength $reset_pins] != 2} {
-    error "eco round: [llength $reset_pins] reset register clock pins found in the timer, expected 2"
+  if {[dict size $timer_pins] != 2} {
+    error "eco round: [dict size $timer_pins] reset register clock pins found in the timer, expected 2"
   }
-  proc early_by {pins means} {
+  proc early_by {pin means} {
     sta::worst_slack_cmd max
     set early -1
-    foreach pin $pins {
-      set vertex [lindex [$pin vertices] 0]
-      dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] clk_f] {
-        set early [expr {max($early, [dict get $means $corner] - $time)}]
-      }
+    set vertex [lindex [$pin vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] clk_f] {
+      set early [expr {max($early, [dict get $means $corner] - $time)}]
     }
     return $early
   }
-  set net [[lindex $pins 0] getNet]
-  lassign [[[lindex $pins 0] getInst] getLocation] x y
-  set step 0
-  while 1 {
-    set early [early_by $reset_pins $means]
-    puts [format "eco round: clk_f reset registers %.1f ps before the mean with %d buffers (mean %.1f ps at SS, %.1f ps at FF)" \
-      [expr {$early * 1e12}] $step [expr {[dict get $means SS] * 1e12}] [expr {[dict get $means FF] * 1e12}]]
-    if {$early <= 30e-12 || $step == 4} break
-    incr step
-    $net setDoNotTouch 0
-    set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clk_f_reset_round_$step]
-    set output [odb::dbNet_create $block clk_f_reset_round_$step]
-    $output setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $output
-    $delay setLocation [expr {$x + $step * round(0.6 * $dbu)}] $y
-    $delay setPlacementStatus PLACED
-    foreach pin $pins {
+  set chain 0
+  foreach pin $pins {
+    incr chain
+    set net [$pin getNet]
+    set register [[$pin getInst] getName]
+    lassign [[$pin getInst] getLocation] x y
+    set step 0
+    while 1 {
+      set early [early_by [dict get $timer_pins $pin] $means]
+      puts [format "eco round: %s %.1f ps before the mean with %d buffers (mean %.1f ps at SS, %.1f ps at FF)" \
+        $register [expr {$early * 1e12}] $step [expr {[dict get $means SS] * 1e12}] [expr {[dict get $means FF] * 1e12}]]
+      if {$early <= 30e-12 || $step == 4} break
+      incr step
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clk_f_reset_round_${chain}_$step]
+      set output [odb::dbNet_create $block clk_f_reset_round_${chain}_$step]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $output
+      $delay setLocation [expr {$x + $step * round(0.6 * $dbu)}] $y
+      $delay setPlacementStatus PLACED
       $pin disconnect
       $pin connect $output
+      $net setDoNotTouch $held
+      $output setDoNotTouch 1
+      set net $output
     }
-    $net setDoNotTouch 1
-    set net $output
   }
-  $net setDoNotTouch 1
 
   lassign [worst] setup hold
   puts [format "eco round: func after the clock edits, setup %.1f ps, hold %.1f ps" $setup $hold]
