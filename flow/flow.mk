@@ -231,8 +231,9 @@ $(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/
 build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
   flow/scripts/libraries.tcl sdc/stacker_func.sdc sdc/stacker_shift.sdc FORCE
 	$(stamp)
-build/stacker/5_eco_round.odb: build/stacker/5_eco.odb build/stacker/eco_round.stamp
-	INPUT=build/stacker/5_eco.odb OUTPUT=build/stacker/5_eco.spef $(call openroad,stacker,extract,5_eco_extract)
+build/stacker/5_eco.spef: build/stacker/5_eco.odb flow/scripts/extract.tcl
+	INPUT=build/stacker/5_eco.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_extract)
+build/stacker/5_eco_round.odb: build/stacker/5_eco.odb build/stacker/5_eco.spef build/stacker/eco_round.stamp
 	MODE=func $(call openroad,stacker,eco_round,5_eco_round_func)
 	MODE=shift $(call openroad,stacker,eco_round,5_eco_round)
 stacker-eco-round: build/stacker/5_eco_round.odb

@@ -62,7 +62,16 @@ if {$mode eq "func"} {
   if {[llength $pins] != 2} {
     error "eco round: [llength $pins] clk_f reset registers found, expected rst_f and rst_n_sync"
   }
-  lassign [::clock_arrival::measure clk_f] - latencies means
+  # The clocks check leaves the DAC port registers, clocked early by design, out of the mean.
+  lassign [::clock_arrival::measure clk_f] - latencies
+  set times {}
+  dict for {pin corners_time} $latencies {
+    if {[regexp {^(u_gearbox/dac_data|u_clocks/quarter\[1\]|u_clocks/sync_captured)} [sta::get_full_name $pin]]} continue
+    dict for {corner time} $corners_time {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
   set timer_pins {}
   dict for {pin corners_time} $latencies {
     if {[sta::sta_to_db_pin $pin] in $pins} {
@@ -110,6 +119,32 @@ if {$mode eq "func"} {
       set net $output
     }
   }
+
+  # clock leaves that break the 60 ps clock slew limit at TT
+  # The first sign-off of this pass read 60.7 ps at TT on one register of clk_h_leaf_39, a
+  # BUFx12f with 64.7 ps at its sinks at SS. Leaf drivers with more than 62 ps at any sink at SS
+  # become BUFx16f.
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {leaf} [$net getName]]} continue
+    set driver NULL
+    set worst_slew 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$driver eq "NULL" || $worst_slew <= 62 || ![regexp {^BUFx(12f|8|6f|4|2)_ASAP7_75t_(\S+)$} [[$driver getMaster] getName] -> size vt]} continue
+    $driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
+    incr upsized
+    puts [format "eco round: [$driver getName] a BUFx16f for %.1f ps at its sinks at SS" $worst_slew]
+  }
+  puts "eco round: $upsized clock leaf drivers upsized"
 
   lassign [worst] setup hold
   puts [format "eco round: func after the clock edits, setup %.1f ps, hold %.1f ps" $setup $hold]
