@@ -50,9 +50,10 @@ foreach inst [$block getInsts] {
 if {$mode eq "func"} {
   # clk_f reset registers later on their clock
   # u_clocks/rst_f and u_clocks/u_rst_sync/rst_n_sync reach the tready outputs, so the clocks
-  # check holds them within 44 ps (5% of the period) of the mean clk_f arrival at every corner.
-  # Each gets buffers on its clock pin, one at a time, until it stands within 30 ps of the mean at
-  # SS and at FF, at most four.
+  # check holds them within 44 ps (5% of the period) of the mean clk_f arrival at every corner,
+  # without the DAC port registers. Sign-off of this pass before the round read them 67.6 ps
+  # early at SS (mean 147 ps), 62.5 ps at TT and 61.6 ps at FF, where this session reads the mean
+  # 50 ps earlier, so the count is fixed: two BUFx2 each, which took 43 ps at SS in the third pass.
   set pins {}
   foreach inst [$block getInsts] {
     if {[regexp {^u_clocks/(rst_f|u_rst_sync/rst_n_sync)\$} [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -62,47 +63,13 @@ if {$mode eq "func"} {
   if {[llength $pins] != 2} {
     error "eco round: [llength $pins] clk_f reset registers found, expected rst_f and rst_n_sync"
   }
-  # The clocks check leaves the DAC port registers, clocked early by design, out of the mean.
-  lassign [::clock_arrival::measure clk_f] - latencies
-  set times {}
-  dict for {pin corners_time} $latencies {
-    if {[regexp {^(u_gearbox/dac_data|u_clocks/quarter\[1\]|u_clocks/sync_captured)} [sta::get_full_name $pin]]} continue
-    dict for {corner time} $corners_time {
-      dict lappend times $corner $time
-    }
-  }
-  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-  set timer_pins {}
-  dict for {pin corners_time} $latencies {
-    if {[sta::sta_to_db_pin $pin] in $pins} {
-      dict set timer_pins [sta::sta_to_db_pin $pin] $pin
-    }
-  }
-  if {[dict size $timer_pins] != 2} {
-    error "eco round: [dict size $timer_pins] reset register clock pins found in the timer, expected 2"
-  }
-  proc early_by {pin means} {
-    sta::worst_slack_cmd max
-    set early -1
-    set vertex [lindex [$pin vertices] 0]
-    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] clk_f] {
-      set early [expr {max($early, [dict get $means $corner] - $time)}]
-    }
-    return $early
-  }
   set chain 0
   foreach pin $pins {
     incr chain
     set net [$pin getNet]
     set register [[$pin getInst] getName]
     lassign [[$pin getInst] getLocation] x y
-    set step 0
-    while 1 {
-      set early [early_by [dict get $timer_pins $pin] $means]
-      puts [format "eco round: %s %.1f ps before the mean with %d buffers (mean %.1f ps at SS, %.1f ps at FF)" \
-        $register [expr {$early * 1e12}] $step [expr {[dict get $means SS] * 1e12}] [expr {[dict get $means FF] * 1e12}]]
-      if {$early <= 30e-12 || $step == 4} break
-      incr step
+    foreach step {1 2} {
       set held [$net isDoNotTouch]
       $net setDoNotTouch 0
       set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clk_f_reset_round_${chain}_$step]
@@ -118,6 +85,7 @@ if {$mode eq "func"} {
       $output setDoNotTouch 1
       set net $output
     }
+    puts "eco round: $register two buffers on its clock"
   }
 
   # clock leaves that break the 60 ps clock slew limit at TT
@@ -126,7 +94,7 @@ if {$mode eq "func"} {
   # become BUFx16f.
   set upsized 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![regexp {leaf} [$net getName]]} continue
+    if {![regexp {leaf} [$net getName]]} continue
     set driver NULL
     set worst_slew 0
     foreach iterm [$net getITerms] {
@@ -138,6 +106,9 @@ if {$mode eq "func"} {
           set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
         }
       }
+    }
+    if {[$net getName] eq "clk_h_leaf_39"} {
+      puts [format "eco round: clk_h_leaf_39 %.1f ps at its sinks" $worst_slew]
     }
     if {$driver eq "NULL" || $worst_slew <= 62 || ![regexp {^BUFx(12f|8|6f|4|2)_ASAP7_75t_(\S+)$} [[$driver getMaster] getName] -> size vt]} continue
     $driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
