@@ -88,34 +88,16 @@ if {$mode eq "func"} {
     puts "eco round: $register two buffers on its clock"
   }
 
-  # clock leaves that break the 60 ps clock slew limit at TT
-  # The first sign-off of this pass read 60.7 ps at TT on one register of clk_h_leaf_39, a
-  # BUFx12f with 64.7 ps at its sinks at SS. Leaf drivers with more than 62 ps at any sink at SS
-  # become BUFx16f.
-  set upsized 0
-  foreach net [$block getNets] {
-    if {![regexp {leaf} [$net getName]]} continue
-    set driver NULL
-    set worst_slew 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-        if {$pin ne ""} {
-          set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-        }
-      }
-    }
-    if {[$net getName] eq "clk_h_leaf_39"} {
-      puts [format "eco round: clk_h_leaf_39 %.1f ps at its sinks" $worst_slew]
-    }
-    if {$driver eq "NULL" || $worst_slew <= 62 || ![regexp {^BUFx(12f|8|6f|4|2)_ASAP7_75t_(\S+)$} [[$driver getMaster] getName] -> size vt]} continue
-    $driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
-    incr upsized
-    puts [format "eco round: [$driver getName] a BUFx16f for %.1f ps at its sinks at SS" $worst_slew]
+  # clock leaf over the slew limit
+  # The first sign-off of this pass read 60.7 ps at TT, against 60 ps, on one register of
+  # clk_h_leaf_39, a BUFx12f with 64.7 ps at its sinks at SS in a session of that corner alone.
+  # This session's slews at the leaf's sinks are not those of sign-off, so the leaf is named.
+  set leaf [$block findInst clk_h_leaf_39]
+  if {$leaf eq "NULL" || ![regexp {^BUFx12f_ASAP7_75t_(\S+)$} [[$leaf getMaster] getName] -> vt]} {
+    error "eco round: clk_h_leaf_39 is not the BUFx12f that sign-off named"
   }
-  puts "eco round: $upsized clock leaf drivers upsized"
+  $leaf swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
+  puts "eco round: clk_h_leaf_39 a BUFx16f"
 
   lassign [worst] setup hold
   puts [format "eco round: func after the clock edits, setup %.1f ps, hold %.1f ps" $setup $hold]
