@@ -1,8 +1,8 @@
 # second ECO round of the top, on a full extraction of the first
-# The first round times the nets that it adds without parasitics. Its clk_f gearbox repeater
-# drives 140 um of new wire, so that session read the clk_f mean 60 ps early and left the reset
-# registers on the tready ports where the clocks check fails them. This round starts from an
-# extraction of every net and routes only the nets that it touches.
+# The first round times the nets that it adds without parasitics, and it read the clk_f mean
+# about 50 ps earlier than the clocks check does (the cause was not found), so it left the reset
+# registers on the tready ports 68 ps early at SS. This round starts from an extraction of every
+# net, sizes their delay from sign-off's figures and routes only the nets that it touches.
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corners {SS FF}
