@@ -3,12 +3,12 @@ Integration notes
 
 The stacker is a hard block of the radio SoC, which carries eight of them, one per fiber. It takes eight antenna streams and their loop-back monitor streams on clk_q, drives one 4.5 GS/s DAC with four 12-bit samples per clk_f cycle, and is configured over AHB-Lite. Its eight ``lane`` partitions are hardened once and placed eight times inside the top, so the SoC top owner integrates the ``stacker`` views only. The ``lane`` views are delivered because the stacker's GDS, netlist and SPEF refer to them.
 
-These notes give what the block expects from the SoC and what was measured on its layout. The block is not signed off (README), and the open items stand in ``signoff/pending``.
+These notes give what the block expects from the SoC and what was measured on its layout. Both levels give SIGNOFF PASS in the release run (README), and the targets that the project's own checks miss stand in ``signoff/pending``.
 
 Runs
 ----
 
-Every figure below names the run that it comes from. The top's latest run is its third pass (commit 6d22925, and its second ECO at commit f03b467), with the lane of its third sign-off (commit 6d22925, SIGNOFF PASS); the top is not signed off, with electrical and clocks open (README). The clock insertion table below is from the third pass. The pin table and the DAC port, scan and power figures are still those of the first routed pass (commit b264bde), whose layout had no post-freeze RTL change and was finished from the routed database before its ECO stage; they are replaced when the release run is made. Since then the stream input buffers stand in a row of cells between the lanes and the north edge, under their pins, and the pins themselves have not moved.
+Every figure below names the run that it comes from. The release run is one ``make signoff`` from a clean checkout at commit f93d5d6, which gave SIGNOFF PASS on the lane (26 checks) and on the top (28 checks), with the lane's figures equal to those of its third sign-off (commit 6d22925). The clock insertion table below is from the third pass (commit f03b467), whose clock distribution the release run keeps; the release run adds only delay buffers on the clocks of two clk_f reset registers and one larger clk_h leaf buffer in its second ECO round. The pin table and the DAC port, scan and power figures are still those of the first routed pass (commit b264bde), whose layout had no post-freeze RTL change and was finished from the routed database before its ECO stage. Since then the stream input buffers stand in a row of cells between the lanes and the north edge, under their pins, and the pins themselves have not moved. ``make handoff`` was not run on the release run's checkout, so the list of hand-off files below gives their contents but not their sizes.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +16,9 @@ Every figure below names the run that it comes from. The top's latest run is its
    * - run
      - what it is
      - where its figures come from
+   * - release run (commit f93d5d6)
+     - both levels from a clean checkout through ``make signoff``; SIGNOFF PASS on both
+     - ``build/signoff/*/report.json``, ``runs/signoff.csv``, ``make own-checks``
    * - top, third pass (commit 6d22925)
      - top routed through its ECO stage with the lane of its third sign-off; SIGNOFF FAIL, with electrical (1 slew pin at SS) and clocks (clk_f port skew) open
      - ``build/signoff/stacker/report.json``, ``make flat-timing`` (``runs/crossings.rst``), ``make four-state scan-shift clock-phase-netlist``

@@ -248,3 +248,25 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
      - 0
      - 9,520
      - signoff-stacker.rst
+   * - top, release run, make signoff from a clean checkout (two ECO rounds)
+     - stacker
+     - f93d5d6
+     - signoff run, SIGNOFF PASS, 28 checks
+     - +32
+     - 0
+     - +4.8
+     - 2,042
+     - 0
+     - 9,536
+     - signoff-stacker.rst
+   * - lane, release run, make signoff from a clean checkout
+     - lane
+     - f93d5d6
+     - signoff run, SIGNOFF PASS, 26 checks (lock not applicable outside the project folder)
+     - +218
+     - 0
+     - +5.1
+     -
+     - 0
+     - 5,111
+     - signoff-lane.rst

@@ -1,6 +1,62 @@
 Top sign-off, first full run
 ============================
 
+Release run from a clean checkout
+---------------------------------
+
+``make -j2 signoff THREADS=8`` was started in a fresh clone with an empty ``build/``. The lane rebuilt to the same figures as its third sign-off (``runs/signoff.csv`` unchanged by ``--record``) and gave ``SIGNOFF PASS lane: 26 passed`` each time make ran it to the end; the lock check is not applicable outside the project's own folder, where the third sign-off counted it as the 27th. The run stopped four times on the top, and each stop was fixed in the flow before make was started again in the same clone, which rebuilt only what the fix touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stop
+     - cause
+     - fix
+   * - top clock tree: ``cannot read file build/lane/lane_FF.lib``
+     - with ``-j2`` the top reached its clock tree before the lane's fast view was written, since no rule named it
+     - the top's tree stamp and the stacker sign-off depend on the lane's fast and typical views (commit f4ed54a)
+   * - first ECO round (commit a75245d) added no reset delay
+     - the round read the clk_f mean at 91.5 ps and the reset registers 20 ps before it; sign-off reads the mean at 147 ps without the 50 DAC port registers
+     - a second round on a full extraction of the first (``flow/scripts/eco_round.tcl``)
+   * - second round, first version: ``expected rst_f and rst_n_sync on one clock net``
+     - the two reset registers hang on different leaves in this layout
+     - a delay chain for each register (commit 5a83034)
+   * - sign-off of that layout: clocks failed, slack passed
+     - port skew of clk_f 67.6 ps at SS (``rst_n_sync`` at 79.4 ps, mean 147 ps), 62.5 at TT, 61.6 at FF, against 44 ps; one clock pin at 60.7 ps of slew at TT against 60 (``clk_h_leaf_39``)
+     - two BUFx2 on each reset register's clock, sized from those figures (the round's own reading of the mean stayed 50 ps early after the DAC registers were left out, for a cause not found), and ``clk_h_leaf_39`` a BUFx16f by name (commits ac3f314, f93d5d6)
+
+The top's stages: placement 7 minutes, clock tree 7, global route with 2,042 overflow left to the detailed router (against 2,325 in the third pass), detailed routing 42 minutes at eight threads from 22,109 violations to 0; the first ECO round repaired 69 slew buffers, 5 hold buffers and 14 cells for setup (in-session setup -94.8 to +25 ps) and rerouted 199 nets to 0 violations. The second round reads setup +19.9 ps and hold +2.3 ps on the full extraction, -17.2 ps of setup once the reset delays are in, and +15.1 / +5.2 ps after repair, with 47 nets rerouted.
+
+``signoff run signoff/stacker.toml -j 8 --record`` on the layout of commit f93d5d6 took about 40 minutes (drc the longest, 39 minutes) and ended::
+
+    SIGNOFF PASS stacker: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with clocks 16 of 16 and slack 45 of 45 items. Its figures (``runs/signoff.csv``): setup slack +32.3 ps and hold slack +4.8 ps, worst over both modes and the three corners, 9,536 um2 of standard cells, 760,467 um of wire, 79.6 mW (an estimate, since the RAMs have typical views only). Against the third pass's second ECO (commit f03b467):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass, second ECO (f03b467)
+     - release run (f93d5d6)
+   * - verdict
+     - FAIL, slack
+     - PASS, 28 checks
+   * - worst setup / hold (ps)
+     - -22.2 / -1.6
+     - +32.3 / +4.8
+   * - clk_f port skew at SS (ps, limit 44)
+     - within
+     - within
+   * - global-route overflow left to the detailed router
+     - 2,325
+     - 2,042
+   * - standard-cell area (um2)
+     - 9,520
+     - 9,536
+
+Not run in this pass: ``signoff run --release`` on the top finished OWNRELEASE, and ``make handoff`` from this checkout was not run before the landing.
+
 Third pass, second ECO
 ----------------------
 

@@ -4,7 +4,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker](runs/stacker-final.png)
 
-The block is **not signed off**. The lane partition gives SIGNOFF PASS on its routed layout (third sign-off, commit 6d22925, `runs/signoff-lane.rst`). The top's third pass (port rows above the lanes, matched lane-pin buffers, and an ECO that repeats the clk_f wire to the gearbox, commit f03b467) passes every check of `signoff run` but slack, which it misses by 22.2 ps of setup at SS on 2 endpoints and 1.6 ps of hold at FF on 3, all at `u_clocks/rst_f`, whose clock the ECO delays 30 ps more than the clk_f port skew needs (`runs/signoff-stacker.rst`). All 24 flat crossing slacks are non-negative (`runs/crossings.rst`). The open items stand below and in `signoff/pending`. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not made.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout (commit f93d5d6): `lane` with 26 checks and `stacker` with 28 (`runs/signoff-stacker.rst`, `runs/signoff.csv`). The run stopped four times on the top, on a missing make dependency and on the top's ECO, and make was started again in the same checkout after each fix, so it rebuilt only the stages after the fix. Of the project's own checks, the lane's utilisation misses its target (58.64% against 58%), and the top's clock insertion and clk_f skew targets stay open from the third pass (`signoff/pending`). In the release run's `make own-checks`, the four-state simulation and the scan shift through all 18 chains pass on the final netlists, and `make check-targets` fails only on the lane's utilisation (channels, SLVT share, latency and IR drop pass). Flat timing with the crossing report and the clock-phase simulation of the release run had not ended when these results were committed, so the crossing, insertion and skew rows below are still those of the third pass (commit f03b467), whose clock distribution the release run keeps. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not yet marked: the top's `signoff run --release` and `make handoff` on the release run's checkout had not finished when these results were committed, so there is no `v1.0` tag.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS, 27 checks (third sign-off, commit 6d22925); `--release` PASS, 28 checks, on the same layout (commit 0e05d08) | `runs/signoff-lane.rst` |
+| lane sign-off | SIGNOFF PASS | PASS, 26 checks, in `make signoff` from a clean checkout (commit f93d5d6), the same figures as the third sign-off (27 checks with the lock, commit 6d22925); `--release` PASS, 28 checks, on that layout (commit 0e05d08) | `runs/signoff-lane.rst` |
 | DAC samples per clk_f cycle | 4 | 4 | bench `workload` |
 | stall cycles | 0 | 0 | bench `workload` |
 | fronthaul latency | at most 16 clk_q | 12 clk_q | bench `workload`, `make check-targets` |
@@ -21,21 +21,20 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 | reset statements with a run | every line | 18 of 18, 20 runs pass | `make reset-bench`, in CI |
 | lane setup / hold, func, worst corner | 0 ps | +338 ps (SS) / +5 ps (FF) | `runs/signoff-lane.rst` |
 | lane setup / hold, shift, worst corner | 0 ps | +4,390 ps (SS) / +14 ps (FF) | `runs/signoff-lane.rst` |
-| lane utilisation | 58% | 58.64% with taps (missed) | `make check-targets`, `signoff/pending` |
-| channels between lanes | at most 12 um | 10.37 um, no cells | `make check-targets` |
+| lane utilisation | 58% | 58.64% with taps (missed) | `make check-targets`, commit f93d5d6, `signoff/pending` |
+| channels between lanes | at most 12 um | 10.37 um, no cells | `make check-targets`, commit f93d5d6 |
 | die outline | 9,056 / 119,736 um2 | 51.84 x 174.69 um / 497.72 x 240.57 um (2.07:1) | floorplans, `goals` check |
 | synthesised top cells | at most 201,000 (1.5 x 134,000) | 74,382 | `build/stacker/1_synth_cells.txt` |
-| top sign-off, third pass with its second ECO (commit f03b467) | SIGNOFF PASS | FAIL on slack only (setup -22.2 ps at SS, 2 endpoints; hold -1.6 ps at FF, 3 endpoints; all at `u_clocks/rst_f`); electrical and clocks pass, their stale pending rows removed | `runs/signoff-stacker.rst` |
-| top setup / hold, func, worst corner | 0 ps | -22.2 ps (SS, rst_f to dac_data[19]) / -1.6 ps (FF, to rst_f/SI); first sign-off of the pass +11.6 / +0.05 ps | `runs/signoff-stacker.rst` |
-| top setup / hold, shift, worst corner | 0 ps | setup at least +4,500 ps (SS) / -1.6 ps (FF, to rst_f/SI) | `runs/signoff-stacker.rst` |
+| top sign-off | SIGNOFF PASS | PASS, 28 checks, in `make signoff` from a clean checkout (commit f93d5d6) | `runs/signoff-stacker.rst` |
+| top setup / hold, worst over modes and corners | 0 ps | +32.3 ps / +4.8 ps (sign-off figures `setup_slack_ns`, `hold_slack_ns`) | `runs/signoff.csv`, commit f93d5d6 |
 | crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | all 24 non-negative, lowest clk_q to clk_h hold at FF +11.5 ps | `runs/crossings.rst` |
 | insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 189 / 446 / 430 ps (means 164 / 420 / 401), clk_h and clk_q missed | `make flat-timing`, commit f03b467 |
 | insertion at lane flops, clk_h / clk_q, SS | 700 ps | 536 / 581 ps | `make flat-timing`, commit f03b467 |
 | skew at top flops, clk_f / clk_h / clk_q, SS | 80 ps | 109 (missed) / 72 / 54 ps; clk_f without its dividers and its 50 DAC port registers | `make flat-timing`, commit f03b467 |
 | skew across all lanes, clk_h / clk_q, SS | 100 ps | 74 / 60 ps | `make flat-timing`, commit f03b467 |
-| SLVT share | at most 32% of cells | 4.1% | `make check-targets` |
-| static IR drop, lane + top | at most 3% a rail | 1.23% (VDD), 1.17% (VSS) | `make check-targets` |
-| four-state reset, scan shift, clock phase on the final netlists | pass | pass (layouts of commits 0e05d08 and f03b467) | `make four-state scan-shift clock-phase-netlist` |
+| SLVT share | at most 32% of cells | 4.07% | `make check-targets`, commit f93d5d6 |
+| static IR drop, lane + top | at most 3% a rail | 1.235% (VDD), 1.174% (VSS) | `make check-targets`, commit f93d5d6 |
+| four-state reset, scan shift, clock phase on the final netlists | pass | four-state and scan shift pass (commit f93d5d6); clock phase passes on the layouts of commits 0e05d08 and f03b467 | `make four-state scan-shift clock-phase-netlist` |
 
 ## Layout of the repository
 
@@ -62,6 +61,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the clock-phase and four-state simulations, the reset testbench with its checker faults (`make reset-bench reset-faults`), the proof that a scan flop ignores D while SE is 1 with its bad inputs (`make formal-scan-select formal-scan-select-cases`), the tests of the project's own checks on their good and bad inputs, the lane's flow through global placement with the floorplan check, and `signoff run --early` on the placed lane and on the synthesised top.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built, and the third pass needed none (all 24 crossings non-negative).
+`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage with a second round on the top, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built, and the third pass needed none (all 24 crossings non-negative).
 
 Other targets: `make cases` regenerates the bench vectors from the model, `make lane-final` and `make stacker-final` run one level to GDS, and `make clock-phase` runs the deliverable-2 simulation on the RTL.
