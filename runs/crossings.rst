@@ -8,7 +8,7 @@ The constraint files were read command by command for false paths, clock groups,
 Run
 ---
 
-The figures come from flat timing at commit f03b467, from a clean working tree. Each session loads one mode and one corner: the top and lane netlists, the parasitics of both levels (the lane's in every lane instance), the kit's NLDM Liberty of the corner, the RAMs' typical Liberty, and the top's constraints of the mode.
+The figures come from flat timing at commit f93d5d6, with uncommitted changes to 1 files outside ``sdc/`` and ``flow/``. Each session loads one mode and one corner: the top and lane netlists, the parasitics of both levels (the lane's in every lane instance), the kit's NLDM Liberty of the corner, the RAMs' typical Liberty, and the top's constraints of the mode.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -18,16 +18,16 @@ The figures come from flat timing at commit f03b467, from a clean working tree. 
      - sha256
    * - top netlist
      - ``build/stacker/6_final.v``
-     - 17e73f609c91
+     - 779dfc36ce49
    * - lane netlist
      - ``build/lane/6_final.v``
      - 3856b3190cf7
    * - top SPEF
      - ``build/stacker/6_final.spef``
-     - cbe113d23f49
+     - cfe8e3e5a599
    * - lane SPEF
      - ``build/lane/6_final.spef``
-     - 2a3d28a520ac
+     - e92a3d74b5e9
    * - func constraints
      - ``sdc/stacker_func.sdc``
      - 505b839cb1fd
@@ -49,35 +49,35 @@ Every one of the 24 slacks is non-negative.
      - setup FF
      - hold FF
    * - clk_f to clk_h
-     - 329.6
-     - 226.2
-     - 385.9
-     - 90.2
+     - 355.7
+     - 117.5
+     - 358.1
+     - 94.4
    * - clk_f to clk_q
-     - 171.5
-     - 219.5
-     - 432.1
-     - 61.3
+     - 196.9
+     - 203.0
+     - 466.5
+     - 50.7
    * - clk_h to clk_f
-     - 334.2
-     - 251.2
-     - 544.0
-     - 127.2
+     - 266.2
+     - 235.5
+     - 514.0
+     - 109.7
    * - clk_h to clk_q
-     - 599.2
-     - 183.8
-     - 661.5
-     - 54.1
+     - 604.1
+     - 175.8
+     - 654.5
+     - 42.0
    * - clk_q to clk_f
-     - 26.7
-     - 538.1
-     - 362.3
-     - 327.3
+     - 62.3
+     - 597.6
+     - 367.2
+     - 339.1
    * - clk_q to clk_h
-     - 360.8
-     - 118.3
-     - 1006.1
-     - 11.5
+     - 352.8
+     - 112.6
+     - 993.9
+     - 7.3
 
 Only paths between registers and macros count, so port budgets and paths from ports are left out. The path of each figure is given below.
 
@@ -93,145 +93,145 @@ Only paths between registers and macros count, so port budgets and paths from po
    * - clk_f to clk_h
      - setup
      - SS
-     - 329.6
-     - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``u_clocks/rst_h$_DFF_P_/D``
+     - 355.7
+     - ``scan_lockup_16_0/Q``
+     - ``u_ifft/spine[7][28]$_SDFFCE_PN0P_/SI``
    * - clk_f to clk_h
      - hold
      - SS
-     - 226.2
+     - 117.5
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``u_clocks/rst_h$_DFF_P_/D``
    * - clk_f to clk_h
      - setup
      - FF
-     - 385.9
+     - 358.1
      - ``scan_lockup_16_0/Q``
      - ``u_ifft/spine[7][28]$_SDFFCE_PN0P_/SI``
    * - clk_f to clk_h
      - hold
      - FF
-     - 90.2
+     - 94.4
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``u_clocks/rst_h$_DFF_P_/D``
    * - clk_f to clk_q
      - setup
      - SS
-     - 171.5
+     - 196.9
      - ``u_clocks/u_rst_sync/rst_n_sync$_DFF_PN0_/QN``
-     - ``u_bridge/state[0]$_SDFFE_PP0P_/D``
+     - ``u_bridge/state[2]$_SDFFE_PP0P_/D``
    * - clk_f to clk_q
      - hold
      - SS
-     - 219.5
+     - 203.0
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``lane_rst_n[7]$_DFF_P_/D``
+     - ``lane_rst_n[5]$_DFF_P_/D``
    * - clk_f to clk_q
      - setup
      - FF
-     - 432.1
+     - 466.5
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
      - ``lane_rst_n[1]$_DFF_P_/D``
    * - clk_f to clk_q
      - hold
      - FF
-     - 61.3
+     - 50.7
      - ``u_clocks/rst_f$_SDFFE_PP1P_/QN``
-     - ``u_bridge/ram_wdata[2]$_DFFE_PP_/D``
+     - ``u_bridge/ram_wdata[8]$_DFFE_PP_/D``
    * - clk_h to clk_f
      - setup
      - SS
-     - 334.2
-     - ``u_polyphase/out[13]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[13]$_SDFFE_PP0P_/D``
+     - 266.2
+     - ``u_polyphase/out[57]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[57]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - hold
      - SS
-     - 251.2
-     - ``u_polyphase/out[184]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[184]$_SDFFE_PP0P_/D``
+     - 235.5
+     - ``u_polyphase/out[168]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[168]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - setup
      - FF
-     - 544.0
-     - ``u_polyphase/out[61]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[61]$_SDFFE_PP0P_/D``
+     - 514.0
+     - ``u_polyphase/out[57]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[57]$_SDFFE_PP0P_/D``
    * - clk_h to clk_f
      - hold
      - FF
-     - 127.2
-     - ``u_polyphase/out[184]$_SDFFE_PP0P_/QN``
-     - ``u_gearbox/block[184]$_SDFFE_PP0P_/D``
+     - 109.7
+     - ``u_polyphase/out[168]$_SDFFE_PP0P_/QN``
+     - ``u_gearbox/block[168]$_SDFFE_PP0P_/D``
    * - clk_h to clk_q
      - setup
      - SS
-     - 599.2
-     - ``scan_lockup_16_1/Q``
-     - ``u_pair3/written[29]$_SDFFE_PP0P_/SI``
+     - 604.1
+     - ``u_lane2/scan_lockup_0_0/Q``
+     - ``u_lane2/u_phase_loop/acc[11]$_DFF_P_/SI``
    * - clk_h to clk_q
      - hold
      - SS
-     - 183.8
-     - ``u_lane7/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
-     - ``u_lane7/u_regs/sat_count[2]$_SDFF_PN0_/D``
+     - 175.8
+     - ``u_lane6/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
+     - ``u_lane6/u_regs/sat_count[2]$_SDFF_PN0_/D``
    * - clk_h to clk_q
      - setup
      - FF
-     - 661.5
-     - ``u_lane5/scan_lockup_0_0/Q``
-     - ``u_lane5/u_phase_loop/acc[11]$_DFF_P_/SI``
+     - 654.5
+     - ``u_lane2/scan_lockup_0_0/Q``
+     - ``u_lane2/u_phase_loop/acc[11]$_DFF_P_/SI``
    * - clk_h to clk_q
      - hold
      - FF
-     - 54.1
-     - ``u_lane7/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
-     - ``u_lane7/u_regs/sat_count[1]$_SDFF_PN0_/D``
+     - 42.0
+     - ``u_lane6/u_canceller/out_sat[0]$_SDFFE_PP0P_/QN``
+     - ``u_lane6/u_regs/sat_count[1]$_SDFF_PN0_/D``
    * - clk_q to clk_f
      - setup
      - SS
-     - 26.7
+     - 62.3
      - ``u_bridge/misaligned_clear$_SDFF_PP0_/QN``
      - ``u_clocks/misaligned$_SDFFE_PP0P_/D``
    * - clk_q to clk_f
      - hold
      - SS
-     - 538.1
+     - 597.6
      - ``u_clocks/rst_q$_DFF_P_/QN``
      - ``u_clocks/dp_reset_flag$_DFF_P_/D``
    * - clk_q to clk_f
      - setup
      - FF
-     - 362.3
+     - 367.2
+     - ``u_clocks/rst_q$_DFF_P_/QN``
+     - ``u_clocks/dp_reset_flag$_DFF_P_/D``
+   * - clk_q to clk_f
+     - hold
+     - FF
+     - 339.1
      - ``u_bridge/misaligned_clear$_SDFF_PP0_/QN``
      - ``u_clocks/misaligned$_SDFFE_PP0P_/D``
-   * - clk_q to clk_f
-     - hold
-     - FF
-     - 327.3
-     - ``u_clocks/rst_q$_DFF_P_/QN``
-     - ``u_clocks/dp_reset_flag$_DFF_P_/D``
    * - clk_q to clk_h
      - setup
      - SS
-     - 360.8
-     - ``u_lane7/u_regs/taps[19]$_SDFFE_PN0P_/QN``
-     - ``u_lane7/u_canceller/a_low[0][23]$_DFF_P_/D``
+     - 352.8
+     - ``u_lane6/u_regs/taps[19]$_SDFFE_PN0P_/QN``
+     - ``u_lane6/u_canceller/a_low[0][23]$_DFF_P_/D``
    * - clk_q to clk_h
      - hold
      - SS
-     - 118.3
+     - 112.6
      - ``u_lane2/u_regs/taps[16]$_SDFFE_PN0P_/QN``
      - ``u_lane2/u_canceller/a_high[0][0]$_DFF_P_/D``
    * - clk_q to clk_h
      - setup
      - FF
-     - 1006.1
-     - ``u_lane7/u_regs/taps[37]$_SDFFE_PN0P_/QN``
-     - ``u_lane7/u_canceller/b_low[0][47]$_DFF_P_/D``
+     - 993.9
+     - ``u_lane6/u_regs/taps[37]$_SDFFE_PN0P_/QN``
+     - ``u_lane6/u_canceller/b_low[0][47]$_DFF_P_/D``
    * - clk_q to clk_h
      - hold
      - FF
-     - 11.5
+     - 7.3
      - ``u_lane2/u_regs/taps[16]$_SDFFE_PN0P_/QN``
      - ``u_lane2/u_canceller/a_high[0][0]$_DFF_P_/D``
 
@@ -317,25 +317,25 @@ Sessions
      - run time (s)
    * - func
      - SS
-     - -36.3
-     - 9.4
-     - 413652
-     - 290
+     - -98.8
+     - 8.1
+     - 413811
+     - 272
    * - func
      - FF
-     - 137.1
+     - 143.6
      - -1.6
-     - 413652
-     - 297
+     - 413811
+     - 282
    * - shift
      - SS
-     - 4423.1
-     - 9.4
-     - 413652
-     - 239
+     - 4516.9
+     - 29.9
+     - 413811
+     - 186
    * - shift
      - FF
-     - 4573.6
-     - -1.6
-     - 413652
-     - 240
+     - 4573.5
+     - 4.8
+     - 413811
+     - 179

@@ -4,7 +4,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker](runs/stacker-final.png)
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout (commit f93d5d6): `lane` with 26 checks and `stacker` with 28 (`runs/signoff-stacker.rst`, `runs/signoff.csv`). The run stopped four times on the top, on a missing make dependency and on the top's ECO, and make was started again in the same checkout after each fix, so it rebuilt only the stages after the fix. Of the project's own checks, the lane's utilisation misses its target (58.64% against 58%), and the top's clock insertion and clk_f skew targets stay open from the third pass (`signoff/pending`). In the release run's `make own-checks`, the four-state simulation and the scan shift through all 18 chains pass on the final netlists, and `make check-targets` fails only on the lane's utilisation (channels, SLVT share, latency and IR drop pass). Flat timing with the crossing report and the clock-phase simulation of the release run had not ended when these results were committed, so the crossing, insertion and skew rows below are still those of the third pass (commit f03b467), whose clock distribution the release run keeps. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not yet marked: the top's `signoff run --release` and `make handoff` on the release run's checkout had not finished when these results were committed, so there is no `v1.0` tag.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout (commit f93d5d6): `lane` with 26 checks and `stacker` with 28 (`runs/signoff-stacker.rst`, `runs/signoff.csv`). The run stopped four times on the top, on a missing make dependency and on the top's ECO, and make was started again in the same checkout after each fix, so it rebuilt only the stages after the fix. Of the project's own checks, the lane's utilisation misses its target (58.64% against 58%), and the top's clock insertion and clk_f skew targets stay open from the third pass (`signoff/pending`). In the release run's `make own-checks`, the four-state simulation and the scan shift through all 18 chains pass on the final netlists, and `make check-targets` fails only on the lane's utilisation (channels, SLVT share, latency and IR drop pass). Flat timing of the release run gives all 24 crossing slacks non-negative (`runs/crossings.rst`) and misses 5 of its 59 clock figures: insertion of clk_h and clk_q at the top registers (460.7 and 447.9 ps against 420) and skew of clk_f (110.9 ps at SS, 102.2 at FF) and clk_h (80.4 ps at SS) at the top registers against 80 ps. The clock-phase simulation on the release run's netlists ran in `make own-checks`, and its result was not read before this commit. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not yet marked: the top's `signoff run --release` and `make handoff` on the release run's checkout had not finished when these results were committed, so there is no `v1.0` tag.
 
 ## Targets and results
 
@@ -27,11 +27,11 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 | synthesised top cells | at most 201,000 (1.5 x 134,000) | 74,382 | `build/stacker/1_synth_cells.txt` |
 | top sign-off | SIGNOFF PASS | PASS, 28 checks, in `make signoff` from a clean checkout (commit f93d5d6) | `runs/signoff-stacker.rst` |
 | top setup / hold, worst over modes and corners | 0 ps | +32.3 ps / +4.8 ps (sign-off figures `setup_slack_ns`, `hold_slack_ns`) | `runs/signoff.csv`, commit f93d5d6 |
-| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | all 24 non-negative, lowest clk_q to clk_h hold at FF +11.5 ps | `runs/crossings.rst` |
-| insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 189 / 446 / 430 ps (means 164 / 420 / 401), clk_h and clk_q missed | `make flat-timing`, commit f03b467 |
-| insertion at lane flops, clk_h / clk_q, SS | 700 ps | 536 / 581 ps | `make flat-timing`, commit f03b467 |
-| skew at top flops, clk_f / clk_h / clk_q, SS | 80 ps | 109 (missed) / 72 / 54 ps; clk_f without its dividers and its 50 DAC port registers | `make flat-timing`, commit f03b467 |
-| skew across all lanes, clk_h / clk_q, SS | 100 ps | 74 / 60 ps | `make flat-timing`, commit f03b467 |
+| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | all 24 non-negative | `runs/crossings.rst`, commit f93d5d6 |
+| insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 190 / 461 / 448 ps (means 164 / 430 / 409), clk_h and clk_q missed | `make flat-timing`, commit f93d5d6 |
+| insertion at lane flops, clk_h / clk_q, SS | 700 ps | 548 / 591 ps | `make flat-timing`, commit f93d5d6 |
+| skew at top flops, clk_f / clk_h / clk_q, SS | 80 ps | 111 (missed) / 80.4 (missed) / 59 ps; clk_f without its dividers and its 50 DAC port registers | `make flat-timing`, commit f93d5d6 |
+| skew across all lanes, clk_h / clk_q, SS | 100 ps | 85 / 58 ps | `make flat-timing`, commit f93d5d6 |
 | SLVT share | at most 32% of cells | 4.07% | `make check-targets`, commit f93d5d6 |
 | static IR drop, lane + top | at most 3% a rail | 1.235% (VDD), 1.174% (VSS) | `make check-targets`, commit f93d5d6 |
 | four-state reset, scan shift, clock phase on the final netlists | pass | four-state and scan shift pass (commit f93d5d6); clock phase passes on the layouts of commits 0e05d08 and f03b467 | `make four-state scan-shift clock-phase-netlist` |
