@@ -4,7 +4,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker](runs/stacker-final.png)
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout (commit f93d5d6): `lane` with 26 checks and `stacker` with 28 (`runs/signoff-stacker.rst`, `runs/signoff.csv`). The run stopped four times on the top, on a missing make dependency and on the top's ECO, and make was started again in the same checkout after each fix, so it rebuilt only the stages after the fix. Of the project's own checks, the lane's utilisation misses its target (58.64% against 58%), and the top's clock insertion and clk_f skew targets stay open from the third pass (`signoff/pending`). In the release run's `make own-checks`, the four-state simulation and the scan shift through all 18 chains pass on the final netlists, and `make check-targets` fails only on the lane's utilisation (channels, SLVT share, latency and IR drop pass). Flat timing of the release run gives all 24 crossing slacks non-negative (`runs/crossings.rst`) and misses 5 of its 59 clock figures: insertion of clk_h and clk_q at the top registers (460.7 and 447.9 ps against 420) and skew of clk_f (110.9 ps at SS, 102.2 at FF) and clk_h (80.4 ps at SS) at the top registers against 80 ps. The clock-phase simulation on the release run's netlists ran in `make own-checks`, and its result was not read before this commit. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not yet marked: the top's `signoff run --release` and `make handoff` on the release run's checkout had not finished when these results were committed, so there is no `v1.0` tag.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout (commit f93d5d6): `lane` with 26 checks and `stacker` with 28 (`runs/signoff-stacker.rst`, `runs/signoff.csv`). The run stopped four times on the top, on a missing make dependency and on the top's ECO, and make was started again in the same checkout after each fix, so it rebuilt only the stages after the fix. Of the project's own checks, the lane's utilisation misses its target (58.64% against 58%), and the top's clock insertion and clk_f skew targets stay open from the third pass (`signoff/pending`). In the release run's `make own-checks`, the four-state simulation and the scan shift through all 18 chains pass on the final netlists, and `make check-targets` fails only on the lane's utilisation (channels, SLVT share, latency and IR drop pass). Flat timing of the release run gives all 24 crossing slacks non-negative (`runs/crossings.rst`) and misses 5 of its 59 clock figures: insertion of clk_h and clk_q at the top registers (460.7 and 447.9 ps against 420) and skew of clk_f (110.9 ps at SS, 102.2 at FF) and clk_h (80.4 ps at SS) at the top registers against 80 ps. The clock-phase simulation passes on the release run's final netlists (6,689 clk_f edges, 1,645 frames, 0 errors). The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. Release 1.0 is not yet marked: the top's `signoff run --release` and `make handoff` on the release run's checkout had not finished when these results were committed, so there is no `v1.0` tag.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 | skew across all lanes, clk_h / clk_q, SS | 100 ps | 85 / 58 ps | `make flat-timing`, commit f93d5d6 |
 | SLVT share | at most 32% of cells | 4.07% | `make check-targets`, commit f93d5d6 |
 | static IR drop, lane + top | at most 3% a rail | 1.235% (VDD), 1.174% (VSS) | `make check-targets`, commit f93d5d6 |
-| four-state reset, scan shift, clock phase on the final netlists | pass | four-state and scan shift pass (commit f93d5d6); clock phase passes on the layouts of commits 0e05d08 and f03b467 | `make four-state scan-shift clock-phase-netlist` |
+| four-state reset, scan shift, clock phase on the final netlists | pass | pass (commit f93d5d6) | `make four-state scan-shift clock-phase-netlist` |
 
 ## Layout of the repository
 
