@@ -319,7 +319,7 @@ Clock budget
 
 The clk_f domain at the top is small (dividers, gearbox, DAC registers, sync input, reset logic) and is placed beside the clk_f pin. The top's clock distribution is built by ``flow/scripts/stacker_trunk.tcl`` rather than by the tree builder, because the builder balances neither gated branches nor a lane pin against a register, and its trees below the first trunk put three buffer levels under every top register.
 
-clk_h and clk_q are built as a matched pair with the same cells at the same places, 6 um apart. Each leaves its test mux into a root buffer beside the mux, which drives a balanced tree on one row of the spine 10 um below the lanes: two quarters, four pairs and eight taps, one tap under each lane's clock pins. The tap drives its lane's pin and, for clk_q, the RAMs of its strip. The top's registers are split into strips by the nearest tap and, within a strip, into groups of at most 24 by position. Each group has one leaf buffer at its centre, and at most ten leaves hang on a branch buffer that the pair drives, so that a top register sees the same number of stages (root, quarter, pair, branch, leaf) wherever it lies. The clock gate of each tap-adaptation engine is copied once for every group of its registers, and each copy takes a leaf buffer's place. The trunk is routed at the default width, since the global router did not finish with a rule of twice the width and spacing on it. The detailed router left its nets on M4 and M5 at up to 1.6 times their span, so the top's second ECO round routes every clk_h and clk_q net from the test mux down to the leaves, gate copies, taps and RAM pins again on M6 and M7 (12 ohm/um against 20), in a global route of those nets alone. clk_f takes one root buffer beside its mux and one level of leaf buffers, the 50 DAC port registers in leaves of their own, and the two divider flops hang on the mux output. The two leaves of the u_clocks registers, which stand beside the clk_f root buffer, take three BUFx2 ahead of them in the second ECO round, so that these registers clock within 80 ps of the gearbox's, whose leaves lie 140 um away. The two reset registers that reach the tready outputs (``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync``) hang on the clk_f root buffer through BUFx2 of their own (three for ``rst_f``, four for ``rst_n_sync``), which keeps them within the port skew of 44 ps of the clk_f mean and keeps rst_f's paths to the DAC registers as they were. hclk, which is asynchronous and slow, is left to the tree builder, from the last of four repeaters that carry its root from the mux at the west pin to the AHB registers' centre, 80 um apart at most. Each quarter drives its two pair buffers, which carry the register branches and RAM buffers, and two lane-pair buffers beside them, which carry only the taps of two lanes, so that both clocks reach every lane pin through the same four cells with the same loads (at the clock-tree stage of the third pass the eight lane pins of each clock lie within 1.3 ps, clk_q 4 ps after clk_h). A leaf buffer or gate copy takes at most 24 (gate copies 16) registers within 40 um.
+clk_h and clk_q are built as a matched pair with the same cells at the same places, 6 um apart. Each leaves its test mux into a root buffer beside the mux, which drives a balanced tree on one row of the spine 10 um below the lanes: two quarters, four pairs and eight taps, one tap under each lane's clock pins. The tap drives its lane's pin and, for clk_q, the RAMs of its strip. The top's registers are split into strips by the nearest tap and, within a strip, into groups of at most 24 by position. Each group has one leaf buffer at its centre, and at most ten leaves hang on a branch buffer that the pair drives, so that a top register sees the same number of stages (root, quarter, pair, branch, leaf) wherever it lies. The clock gate of each tap-adaptation engine is copied once for every group of its registers, and each copy takes a leaf buffer's place. The trunk is routed at the default width, since the global router did not finish with a rule of twice the width and spacing on it. The detailed router left its nets on M4 and M5 at up to 1.6 times their span, so the top's second ECO round routes every clk_h and clk_q net from the test mux down to the leaves, gate copies, taps and RAM pins again on M6 and M7 (12 ohm/um against 20), in a global route of those nets alone. clk_f takes one root buffer beside its mux and one level of leaf buffers, the 50 DAC port registers in leaves of their own, and the two divider flops hang on the mux output. The second ECO round measures the clk_f arrivals on a full extraction and delays what clocks early. The clk_f registers whose paths reach the tready outputs (``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync``), found through those ports, hang on the clk_f root buffer through BUFx2 of their own, added one at a time until they stand within 40 ps of the clk_f mean (the port skew is 44 ps) and within 76 ps of the latest clk_f register. The leaves whose registers clock more than 40 ps before the mean (those of the u_clocks registers beside the root buffer, whose partners in the gearbox lie 140 um away) take BUFx2 on their input by the same rule. The DAC port registers and the dividers are left out, as in the skew figure. On the layout of commit a449733 the rule gives four buffers to each reset register and three to each of the two u_clocks leaves. Any clock leaf whose sinks read more than 62 ps of slew at SS takes the next larger buffer, since the 60 ps limit at TT stands at about 64 ps at SS. hclk, which is asynchronous and slow, is left to the tree builder, from the last of four repeaters that carry its root from the mux at the west pin to the AHB registers' centre, 80 um apart at most. Each quarter drives its two pair buffers, which carry the register branches and RAM buffers, and two lane-pair buffers beside them, which carry only the taps of two lanes, so that both clocks reach every lane pin through the same four cells with the same loads (at the clock-tree stage of the third pass the eight lane pins of each clock lie within 1.3 ps, clk_q 4 ps after clk_h). A leaf buffer or gate copy takes at most 24 (gate copies 16) registers within 40 um.
 
 .. list-table:: Insertion budget at SS, in ps, with the clock-tree stage's figures at SS and FF
    :header-rows: 1
@@ -389,7 +389,58 @@ The SS figures are those of the clock-tree stage of the top at commit 1ba4550, o
 
 Skew limits are 80 ps per domain at the top and 100 ps across the flops of all eight lanes. The top registers of one domain spread over the leaf and branch loads, about 35 ps for clk_h and 40 ps for clk_q with the gate copies last. The lane pins of one clock match within 15 ps, which leaves 85 ps for each lane's own tree (24 ps for clk_h and 37 ps for clk_q in the lane view). The lane pins are one leaf stage earlier than the top registers, so lane registers clock about 150 ps (clk_h 100 ps, clk_q 200 ps) after the top registers that feed them. The divider inverters are sized up (INVx3), so clk_q, whose inverter also drives the divider logic, reaches its taps within 10 ps of clk_h.
 
-Crossings between clk_f, clk_h and clk_q are timed as ordinary synchronous paths, with no false path or clock group. The unshared clock path of a clk_q to clk_h crossing inside a lane is about 280 ps at SS, so its 5% OCV and the pin mismatch are covered in the lane's constraints by a hold uncertainty of 45 ps between clk_q and clk_h. Flat timing of the second pass found these crossings 30 to 36 ps worse at FF than the lane alone, beyond that allowance, so the lane's ECO repairs them with 95 ps of uncertainty, which leaves them about 55 ps under the SDC's 45 ps and about 20 ps for the mismatch of a lane's two pins. Lane flops clock about 200 ps after top flops. Top-to-lane buses (``tap_data``, ``tap_sel``, ``cal_data``, ``cfg_addr``, ``cfg_wdata``, ``pil_dwell``) are therefore written with a one-cycle load strobe and held stable for two clk_q cycles either side of it, and every lane flop that captures them is enabled only by that strobe. They carry a multicycle path of setup 2 and hold 2, whose protocol the testbench asserts. The strobes are single-cycle paths. The neighbour nets join flops of two lanes up to 100 ps apart and cannot be buffered in the channel, so the lane constrains the minimum input delay of ``nbr_lo_in`` and ``nbr_hi_in`` to cover that skew and inserts the hold delay itself.
+Crossings between clk_f, clk_h and clk_q are timed as ordinary synchronous paths, with no false path or clock group. The unshared clock path of a clk_q to clk_h crossing inside a lane is about 280 ps at SS, so its 5% OCV and the pin mismatch are covered in the lane's constraints by a hold uncertainty of 45 ps between clk_q and clk_h. Flat timing, which keeps that uncertainty and adds the real arrivals with their derates, reads such a crossing's hold lower than the lane alone by the late arrival of its capture pin less the early arrival of its launch pin, after the common pessimism at the clk_f mux is removed. The table gives that difference per lane, from ``make flat-lane-pins`` on the release layout of commit a449733. The lane's ECO stages therefore repair its crossings under 95 ps of hold uncertainty, 50 ps over the SDC's 45 ps: the worst difference at FF (43.1 ps) and 7 ps for a rebuilt top. At SS the difference reaches 60.6 ps, but the same paths have over 140 ps of hold there. The margin stands only on the crossings, and the rest of the lane's hold is repaired to 5 ps, with a second round on a full extraction of the first (``flow/scripts/lane_round.tcl``).
+
+.. list-table:: Crossing hold lost at the top, in ps, flat timing at commit a449733 (late capture pin minus early launch pin, less 3.5 ps at FF and 6.0 ps at SS of common pessimism)
+   :header-rows: 1
+
+   * - lane
+     - clk_q to clk_h at FF
+     - clk_h to clk_q at FF
+     - clk_q to clk_h at SS
+     - clk_h to clk_q at SS
+   * - ``u_lane0``
+     - 34.2
+     - 32.4
+     - 45.7
+     - 52.8
+   * - ``u_lane1``
+     - 34.3
+     - 32.7
+     - 45.9
+     - 53.2
+   * - ``u_lane2``
+     - 35.3
+     - 33.1
+     - 46.2
+     - 54.2
+   * - ``u_lane3``
+     - 30.1
+     - 39.6
+     - 41.3
+     - 60.6
+   * - ``u_lane4``
+     - 43.1
+     - 23.9
+     - 55.4
+     - 43.9
+   * - ``u_lane5``
+     - 41.7
+     - 26.0
+     - 54.0
+     - 45.9
+   * - ``u_lane6``
+     - 39.5
+     - 26.7
+     - 53.3
+     - 45.0
+   * - ``u_lane7``
+     - 38.6
+     - 27.7
+     - 52.4
+     - 46.0
+
+Lane flops clock about 200 ps after top flops. Top-to-lane buses (``tap_data``, ``tap_sel``, ``cal_data``, ``cfg_addr``, ``cfg_wdata``, ``pil_dwell``) are therefore written with a one-cycle load strobe and held stable for two clk_q cycles either side of it, and every lane flop that captures them is enabled only by that strobe. They carry a multicycle path of setup 2 and hold 2, whose protocol the testbench asserts. The strobes are single-cycle paths. The neighbour nets join flops of two lanes up to 100 ps apart and cannot be buffered in the channel, so the lane constrains the minimum input delay of ``nbr_lo_in`` and ``nbr_hi_in`` to cover that skew and inserts the hold delay itself.
 
 DAC port
 ~~~~~~~~
@@ -434,7 +485,7 @@ The RTL is frozen at the revision of this section. The outline that it gives is 
      - 487.30 x 229.77 um
      - eight lanes at a pitch of 62.208 um over a 55.08 um spine
 
-The routed lane of the first sign-off reached 5,169 um2 of cells (59.3% with its tap cells), because hold repair in shift mode added 1,557 buffers on the bus inputs; with those checks disabled by proof it came to 58.01%. The third sign-off repairs the clk_h/clk_q crossings and func hold with more margin for flat timing and stands at 5,111 um2 of cells, 58.64% with its taps. Both are above the 58% the outline assumes, and the miss is listed with the open items. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``, and the outline changes only with a new derivation here. The changes made after freeze are recorded in ``runs/post-freeze-rtl.rst``, and none of them moves the outline or the latency:
+The routed lane of the first sign-off reached 5,169 um2 of cells (59.3% with its tap cells), because hold repair in shift mode added 1,557 buffers on the bus inputs; with those checks disabled by proof it came to 58.01%. The third sign-off repaired the clk_h/clk_q crossings and func hold with more margin for flat timing and stood at 5,111 um2 of cells, 58.64% with its taps, above the 58% the outline assumes. The lane now keeps that margin on its crossings alone, repairs the rest of its hold to 5 ps with a second round on a full extraction, and gives logic gates with at least 700 ps of setup at SS the next smaller cell after its clock tree (``flow/scripts/lane_downsize.tcl``, 120 um2), which brings it under the target (``runs/lane-area.rst``). After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``, and the outline changes only with a new derivation here. The changes made after freeze are recorded in ``runs/post-freeze-rtl.rst``, and none of them moves the outline or the latency:
 
 - RAM enables. They were gated by the datapath reset from a clk_f register, so each enable was a clk_f to clk_q crossing, which failed hold at FF by 135 ps and setup at SS by 8 ps in the flat timing of the first routed top (``runs/stacker-cts.rst``, ``runs/signoff-stacker.rst``). They are now gated from clk_q registers, as described under Resets.
 - ``ant_tready`` and ``mon_tready``, and the lanes' ``rst_n``. Tready came from ``rst_q`` through its fanout tree and the lanes' own tready outputs, and missed the 1.6 ns output budget by 158 ps at SS in the first sign-off run of the top. The same net, ``rst_q`` across the die into every lane, failed the clk_q to clk_h setup of the flat timing by 106 ps (``u_clocks/rst_q`` to ``u_lane0/u_canceller/reset_h``, ``runs/crossings.rst``). Each lane now takes its ``rst_n`` and its pins' tready from a clk_q flop of its own, which can be placed beside its pins.

@@ -31,3 +31,14 @@ $(FLAT_RESULTS): build/flat/%.json:
 .PHONY: flat-report-test
 flat-report-test:
 	$(PYTHON) -m pytest -q tests/test_flat_report.py
+
+# hold that the crossings inside each lane lose at the top (the specification's clock budget)
+.PHONY: flat-lane-pins
+flat-lane-pins: $(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
+	@mkdir -p build/flat
+	@for corner in FF SS; do \
+	  CORNER=$$corner FLOW_HOME=$(FLOW_HOME) TOP_V=$(FLAT_TOP_V) LANE_V=$(FLAT_LANE_V) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    LANE_SPEF=$(FLAT_LANE_SPEF) sta -no_init -threads $(FLAT_THREADS) -exit flow/scripts/flat_lane_pins.tcl \
+	    > build/flat/lane_pins_$$corner.log 2>&1 || { tail -5 build/flat/lane_pins_$$corner.log; exit 1; }; \
+	  grep -E "^(common|$$corner )" build/flat/lane_pins_$$corner.log; \
+	done

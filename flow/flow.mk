@@ -173,7 +173,7 @@ KLAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7
 CELL_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
 
 define layout_stages
-build/$(1)/cts.stamp: flow/scripts/cts.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc $(2) FORCE
+build/$(1)/cts.stamp: flow/scripts/cts.tcl flow/scripts/lane_downsize.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc $(2) FORCE
 	$$(stamp)
 build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/cts.stamp
 	$$(call openroad,$(1),cts,5_cts)
@@ -183,7 +183,7 @@ build/$(1)/route.stamp: flow/scripts/route.tcl flow/scripts/routing_layers.tcl f
 build/$(1)/5_route.odb: build/$(1)/5_cts.odb build/$(1)/route.stamp
 	$$(call openroad,$(1),route,5_route)
 
-build/$(1)/eco.stamp: flow/scripts/eco.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
+build/$(1)/eco.stamp: flow/scripts/eco.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
 	$$(stamp)
 build/$(1)/5_eco.odb: build/$(1)/5_route.odb build/$(1)/eco.stamp
 	INPUT=build/$(1)/5_route.odb OUTPUT=build/$(1)/5_route.spef $$(call openroad,$(1),extract,5_route_extract)
@@ -220,14 +220,25 @@ $(1)-eco: build/$(1)/5_eco.odb
 $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.png
 endef
 
-# The top takes a second ECO round on a full extraction of the first, and then a threshold-voltage
-# step on a full extraction of the second.
-FINAL_INPUT_lane = build/lane/5_eco.odb
+# Each level takes a second ECO round on a full extraction of the first, and the top then a
+# threshold-voltage step on a full extraction of its second.
+FINAL_INPUT_lane = build/lane/5_eco_round.odb
 FINAL_INPUT_stacker = build/stacker/5_eco_vt.odb
 
 $(eval $(call layout_stages,lane,,,))
 $(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/stacker_dac.tcl build/lane/lane_FF.lib,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/lane/lane.lef,build/lane/6_final.gds))
 .PHONY: lane-cts lane-route lane-eco lane-final stacker-cts stacker-route stacker-eco stacker-final
+
+build/lane/lane_round.stamp: flow/scripts/lane_round.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl \
+  flow/scripts/libraries.tcl sdc/lane_func.sdc sdc/lane_shift.sdc FORCE
+	$(stamp)
+build/lane/5_eco.spef: build/lane/5_eco.odb flow/scripts/extract.tcl
+	INPUT=build/lane/5_eco.odb OUTPUT=$@ $(call openroad,lane,extract,5_eco_extract)
+build/lane/5_eco_round.odb: build/lane/5_eco.odb build/lane/5_eco.spef build/lane/lane_round.stamp
+	MODE=func $(call openroad,lane,lane_round,5_eco_round_func)
+	MODE=shift $(call openroad,lane,lane_round,5_eco_round)
+lane-eco-round: build/lane/5_eco_round.odb
+.PHONY: lane-eco-round
 
 build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
   flow/scripts/libraries.tcl sdc/stacker_func.sdc sdc/stacker_shift.sdc FORCE

@@ -36,6 +36,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25
+if {$level eq "lane"} {
+  source flow/scripts/lane_downsize.tcl
+}
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 

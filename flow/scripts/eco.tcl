@@ -48,14 +48,7 @@ foreach inst [$block getInsts] {
 
 if {$mode eq "func" && $level eq "lane"} {
   # hold margin on the crossings between the lane's two clocks
-  # The top brings clk_h and clk_q from two dividers, so their trees share nothing after the
-  # clk_f mux. Flat timing of the second top pass found the lane's crossing holds 30 to 36 ps
-  # worse at FF than in the lane alone, with the SDC's 45 ps of crossing uncertainty in both
-  # (the 5% derates on about 250 ps of unshared top tree), before the spread of the lane pins.
-  # The crossings are repaired here to 55 ps under the SDC's uncertainty, which leaves about
-  # 20 ps for the mismatch of a lane's two pins; sign-off of the lane reads its own SDC.
-  set_clock_uncertainty -hold 95 -from [get_clocks clk_h] -to [get_clocks clk_q]
-  set_clock_uncertainty -hold 95 -from [get_clocks clk_q] -to [get_clocks clk_h]
+  source flow/scripts/lane_crossing_margin.tcl
   lassign [worst] setup hold
   puts [format "eco: func with the crossing margin, setup %.1f ps, hold %.1f ps" $setup $hold]
 }
@@ -237,10 +230,11 @@ if {$mode eq "func"} {
     }
   }
 
-  # The lane's final extraction read one stream input's hold 12 ps below this session's figure
-  # after its third ECO, so the lane repairs hold to 20 ps here.
+  # Hold is repaired to 5 ps, as at the top. The nets that this repair adds have no parasitics
+  # here (one stream input read 12 ps less in the final extraction than in this session), so the
+  # lane's second round repairs what a full extraction still finds failing.
   if {$level eq "lane" && ($setup < 0 || $hold < 0)} {
-    repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
   # The top is judged after its clock edits. Its second ECO read the path from u_clocks/rst_f to

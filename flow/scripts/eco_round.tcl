@@ -1,8 +1,9 @@
 # second ECO round of the top, on a full extraction of the first
 # The first round times the nets that it adds without parasitics, and it read the clk_f mean
-# about 50 ps earlier than the clocks check does (the cause was not found), so it left the reset
-# registers on the tready ports 68 ps early at SS. This round starts from an extraction of every
-# net, sizes their delay from sign-off's figures and routes only the nets that it touches.
+# about 50 ps earlier than the clocks check does, because its clock nets lost their wires (see
+# below), so it left the reset registers on the tready ports 68 ps early at SS. This round starts
+# from an extraction of every net, measures the clock delay that it adds and routes only the nets
+# that it touches.
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corners {SS FF}
@@ -10,8 +11,53 @@ read_db [expr {$mode eq "func" ? "build/$level/5_eco.odb" : "build/$level/5_eco_
 source flow/scripts/libraries.tcl
 set ::clock_tree_built 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# nets that bear an instance's name
+# The parasitics reader takes a node "name:index" of such a net for a pin of the instance, so
+# the net lost its wires in this session (clk_h_leaf_39 and clk_f_leaf_0 read no wire
+# capacitance, 90 drivers unannotated and 316 in part), among them every clock leaf and trunk
+# net of the top. That put the clk_f registers about 50 ps earlier than sign-off reads them. The
+# nets are read under the suffix that the final stage gives them, from a copy of the extraction
+# whose name map carries it, and take their own names back afterwards.
+set block [ord::get_db_block]
+set clashing {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    dict set clashing [$net getName] $net
+  }
+}
+set spef build/$level/5_eco.spef
+if {[dict size $clashing]} {
+  set net_indices {}
+  foreach line [split [exec grep {^\*D_NET } $spef] \n] {
+    dict set net_indices [lindex $line 1] 1
+  }
+  set input [open $spef]
+  set spef build/$level/5_eco_round_${mode}_names.spef
+  set output [open $spef w]
+  set renamed 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $net_indices $index]
+        && [dict exists $clashing [string map {\\ ""} $name]]} {
+      set line "$index ${name}_net"
+      incr renamed
+    }
+    puts $output $line
+    if {$line eq "*PORTS" || [string match {\*D_NET *} $line]} break
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  puts "eco round: [dict size $clashing] nets with an instance's name, $renamed of them in the extraction"
+  dict for {name net} $clashing {
+    $net rename ${name}_net
+  }
+}
 foreach corner_name $corners {
-  read_spef -corner $corner_name build/$level/5_eco.spef
+  read_spef -corner $corner_name $spef
+}
+dict for {name net} $clashing {
+  $net rename $name
 }
 read_sdc sdc/${level}_${mode}.sdc
 set_propagated_clock [all_clocks]
@@ -47,11 +93,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# a chain of BUFx2 between a clock pin and its net, beside the pin's cell
+# a chain of BUFx2 between a clock pin and its net, beside the pin's cell, numbered on from any
+# buffers that the chain already has
 proc delay_chain {pin count prefix step_x} {
   set net [$pin getNet]
   lassign [[$pin getInst] getLocation] x y
-  for {set step 1} {$step <= $count} {incr step} {
+  set step 1
+  while {[$::block findInst ${prefix}_$step] ne "NULL"} {
+    incr step
+  }
+  for {set last [expr {$step + $count}]} {$step < $last} {incr step} {
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     set delay [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_L] ${prefix}_$step]
@@ -70,68 +121,289 @@ proc delay_chain {pin count prefix step_x} {
 }
 
 if {$mode eq "func"} {
-  # early clk_f leaves later, the reset registers on the trunk
-  # The 15 u_clocks registers on clk_f_leaf_0 and clk_f_leaf_1 stand beside the clk_f trunk
-  # buffer and were clocked at 79 ps at SS (48 ps at FF) in flat timing of the release run, the
-  # gearbox's 195 registers on the leaves 140 um away at up to 190 ps (152 ps at FF): 110.9 ps of
-  # skew at SS against 80 ps. Three BUFx2 ahead of each of the two leaves put them about 65 ps
-  # later at SS. Two BUFx2 of 22 ps each left the skew at 78.6 ps at FF in a trial.
-  # u_clocks/rst_f and u_clocks/u_rst_sync/rst_n_sync reach the tready outputs, so the clocks
-  # check holds them within 44 ps (5% of the period) of the mean clk_f arrival at every corner,
-  # without the DAC port registers. They hang on those two leaves, and behind the leaves' new
-  # delay they reached rst_f's paths to the DAC registers 63 ps late in the trial (setup -60 ps at
-  # SS, after this session's repair had read +12 ps). Each is taken off its leaf and hung on the
-  # trunk net through BUFx2. Three, which stand for the leaf and the two buffers that the release
-  # run's round gave it, keep rst_f's paths to the DAC registers at +12 ps of setup at SS, but left
-  # rst_n_sync at 70 ps at FF, 14 ps before the u_clocks leaves, and the clk_f skew at 81.2 ps at
-  # FF in flat timing. rst_n_sync, whose own paths had 158 ps of setup at SS and 31 ps of hold at
-  # FF, takes a fourth (about 12 ps at FF).
-  set trunk_net [[[$block findInst clk_f_trunk] findITerm Y] getNet]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^u_clocks/(rst_f|u_rst_sync/rst_n_sync)\$} [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend pins [$inst findITerm CLK]
+  # clock leaves over the slew limit
+  # Sign-off read 60.7 ps at TT, against its 60 ps limit, at a register of clk_h_leaf_39, a
+  # BUFx12f whose sinks had 64.7 ps at SS when that corner was timed alone. The TT limit thus
+  # stands at 60 * 64.7 / 60.7 = 64.0 ps at SS, and 2 ps are kept in hand for a session that
+  # times SS beside FF. Every buffer that clocks registers and has a sink above that at SS gets
+  # the next larger buffer of its threshold voltage. RAM clock pins are not registers to that check.
+  set slew_limit 62.0
+  set scene [sta::find_scene SS]
+  set leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set sink [sta::sta_to_db_pin $pin]
+    if {[[[$sink getInst] getMaster] isBlock]} continue
+    foreach iterm [[$sink getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend leaves [[$iterm getInst] getName] $pin
+      }
     }
   }
-  if {[llength $pins] != 2} {
-    error "eco round: [llength $pins] clk_f reset registers found, expected rst_f and rst_n_sync"
+  if {![dict size $leaves]} {
+    error "eco round: no buffer clocks a register"
   }
+  set upsized 0
+  dict for {name sinks} $leaves {
+    set leaf [$block findInst $name]
+    set worst 0.0
+    foreach sink $sinks {
+      foreach vertex [$sink vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 2])}]
+        }
+      }
+    }
+    if {$worst <= $slew_limit} continue
+    set master [[$leaf getMaster] getName]
+    if {![regexp {^BUFx(\d+)(f?)_ASAP7_75t_(\S+)$} $master -> size fast vt]} {
+      error "eco round: $name is a $master, not a kit buffer"
+    }
+    set sizes {}
+    foreach lib [$db getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[regexp "^BUFx(\\d+)(f?)_ASAP7_75t_$vt\$" [$candidate getName] -> other_size other_fast]} {
+          lappend sizes [list $other_size $other_fast [$candidate getName]]
+        }
+      }
+    }
+    set sizes [lsort -index 1 $sizes]
+    set sizes [lsort -integer -index 0 $sizes]
+    set larger [lindex $sizes [expr {[lsearch -exact -index 2 $sizes $master] + 1}] 2]
+    if {$larger eq ""} {
+      error [format "eco round: %s has %.1f ps at its sinks and is already the largest buffer" $name $worst]
+    }
+    $leaf swapMaster [$db findMaster $larger]
+    incr upsized
+    puts [format "eco round: %s a %s for %.1f ps at its sinks at SS" $name $larger $worst]
+  }
+  puts "eco round: $upsized of [dict size $leaves] clock leaf buffers upsized"
+
+  # clk_f registers held out of the skew
+  # The 50 DAC port registers (48 data, dac_frame, merged with u_clocks/quarter[1], and the
+  # dac_sync capture) sit on early clk_f leaves of their own for the port's timing against the
+  # clk_f pin, and the two divider flops clock straight off the clk_f mux as the sources of clk_h
+  # and clk_q. None of them is delayed, and flat timing leaves them out of clk_f's skew.
+  set dac_port [concat [get_fanin -to [get_ports {dac_data* dac_frame}] -startpoints_only -flat -only_cells] \
+    [get_fanout -from [get_ports dac_sync] -endpoints_only -flat -only_cells]]
+  set held_out {}
+  foreach cell $dac_port {
+    dict set held_out [get_full_name $cell] 1
+  }
+  if {[dict size $held_out] != 50} {
+    error "eco round: [dict size $held_out] DAC port registers found, expected 50"
+  }
+  foreach clock {clk_h clk_q} {
+    set source [sta::sta_to_db_pin [get_property [get_clocks $clock] sources]]
+    if {$source eq "NULL"} {
+      error "eco round: the source of $clock is no cell's pin"
+    }
+    set cell [$source getInst]
+    for {set depth 0} {$depth < 4 && ![[$cell getMaster] isSequential]} {incr depth} {
+      set driver NULL
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+        }
+      }
+      if {$driver eq "NULL"} break
+      set cell $driver
+    }
+    if {![[$cell getMaster] isSequential]} {
+      error "eco round: no divider flop drives the source of $clock"
+    }
+    puts "eco round: [$cell getName] is the source of $clock"
+    dict set held_out [$cell getName] 1
+  }
+
+  # The timer takes in the chains added so far only at its next update.
+  # The mean is taken over every clk_f register, as the clocks check takes it.
+  proc clk_f_arrivals {held_out} {
+    sta::worst_slack_cmd max
+    lassign [::clock_arrival::measure clk_f] - pins means
+    set arrivals [dict create mean $means]
+    foreach corner {SS FF} {
+      set times {}
+      dict for {pin corners} $pins {
+        set name [get_full_name [sta::Pin_instance $pin]]
+        dict set arrivals registers $name $corner [dict get $corners $corner]
+        dict set arrivals pins $name [sta::sta_to_db_pin $pin]
+        if {![dict exists $held_out $name]} {
+          lappend times [dict get $corners $corner]
+        }
+      }
+      dict set arrivals latest $corner [tcl::mathfunc::max {*}$times]
+    }
+    return $arrivals
+  }
+
+  proc picoseconds {arrivals key} {
+    return [format "SS %.1f FF %.1f" [expr {[dict get $arrivals {*}$key SS] * 1e12}] [expr {[dict get $arrivals {*}$key FF] * 1e12}]]
+  }
+
+  # earliest allowed clock arrival
+  # clk_f skew is limited to 80 ps. With its clock wires read, this session places the earliest
+  # registers 2 to 3 ps further from the latest at FF than flat timing of the routed layout does
+  # (rst_n_sync behind three BUFx2: 66 ps here, 70 ps flat, with the latest register at 150 and
+  # 151 ps), so no register may clock more than 76 ps before the latest one at SS or FF, which
+  # keeps 4 ps in hand. Registers on the tready outputs are also held by the clocks check to
+  # 44 ps (5% of the period) of the mean, which this session reads within 1 ps of sign-off
+  # (146.9 against 147 ps at SS), and they are kept to 40 ps before it.
+  proc clk_f_floor {arrivals corner window} {
+    set floor [expr {[dict get $arrivals latest $corner] - 76e-12}]
+    if {$window} {
+      set floor [expr {max($floor, [dict get $arrivals mean $corner] - 40e-12)}]
+    }
+    return $floor
+  }
+
+  proc clk_f_early {arrivals names window} {
+    foreach corner {SS FF} {
+      set earliest [tcl::mathfunc::min {*}[lmap name $names {dict get $arrivals registers $name $corner}]]
+      if {$earliest < [clk_f_floor $arrivals $corner $window]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc clk_f_report {arrivals label names} {
+    set ss [lmap name $names {expr {[dict get $arrivals registers $name SS] * 1e12}}]
+    set ff [lmap name $names {expr {[dict get $arrivals registers $name FF] * 1e12}}]
+    puts [format "eco round: %s at SS %.1f to %.1f ps, FF %.1f to %.1f ps (clk_f mean %s, latest %s)" $label \
+      [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff] \
+      [picoseconds $arrivals mean] [picoseconds $arrivals latest]]
+  }
+
+  # Six BUFx2 (about 130 ps) exceed the whole spread of the clk_f registers at SS, so a register
+  # or leaf that needs more is not early for want of delay.
+  set most_buffers 6
+
+  # clk_f reset registers on the trunk
+  # The clk_f registers whose paths reach the tready outputs are held by the clocks check to the
+  # mean clk_f arrival at every corner. Each is taken off its leaf and hung on the trunk net
+  # through BUFx2, added one at a time until it stands no earlier than the floor above at SS and
+  # FF. rst_f also launches the reset paths to the DAC port registers, which clock early, so
+  # every buffer on it costs those paths setup.
+  set trunk [$block findInst clk_f_trunk]
+  if {$trunk eq "NULL"} {
+    error "eco round: no clk_f_trunk"
+  }
+  set trunk_net [[$trunk findITerm Y] getNet]
+  set arrivals [clk_f_arrivals $held_out]
+  set resets {}
+  set reset_cells {}
+  foreach cell [get_fanin -to [get_ports {ant_tready* mon_tready*}] -startpoints_only -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $arrivals registers $name] && ![dict exists $held_out $name]} {
+      lappend resets $name
+      dict set reset_cells $name $cell
+    }
+  }
+  if {![llength $resets]} {
+    error "eco round: no clk_f register reaches the tready outputs"
+  }
+  puts "eco round: clk_f registers on the tready outputs: $resets"
   set chain 0
-  foreach pin $pins {
+  foreach name $resets {
     incr chain
-    set count [expr {[string match *rst_n_sync* [[$pin getInst] getName]] ? 4 : 3}]
+    set pin [dict get $arrivals pins $name]
     set net [$pin getNet]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    puts "eco round: [[$pin getInst] getName] taken off [$net getName]"
+    puts "eco round: $name taken off [$net getName]"
     $pin disconnect
     $net setDoNotTouch $held
     set held [$trunk_net isDoNotTouch]
     $trunk_net setDoNotTouch 0
     $pin connect $trunk_net
     $trunk_net setDoNotTouch $held
-    delay_chain $pin $count clk_f_reset_round_$chain 0.6
-    puts "eco round: [[$pin getInst] getName] $count buffers from the clk_f trunk"
-  }
-  foreach leaf_name {clk_f_leaf_0 clk_f_leaf_1} {
-    set leaf [$block findInst $leaf_name]
-    if {$leaf eq "NULL"} {
-      error "eco round: no $leaf_name"
+    for {set count 0} {1} {incr count} {
+      set arrivals [clk_f_arrivals $held_out]
+      clk_f_report $arrivals "$name with $count buffers" [list $name]
+      if {![clk_f_early $arrivals [list $name] 1]} break
+      if {$count == $most_buffers} {
+        error "eco round: $name still early behind $most_buffers buffers"
+      }
+      delay_chain $pin 1 clk_f_reset_round_$chain 0.6
     }
-    delay_chain [$leaf findITerm A] 3 ${leaf_name}_delay -0.6
-    puts "eco round: $leaf_name three buffers on its input"
+    foreach corner {SS FF} {
+      if {[dict get $arrivals registers $name $corner] > [dict get $arrivals mean $corner] + 40e-12} {
+        error "eco round: $name later than 40 ps after the clk_f mean at $corner"
+      }
+    }
+    set paths [find_timing_paths -from [dict get $reset_cells $name] -to $dac_port -path_delay max]
+    if {[llength $paths]} {
+      puts [format "eco round: %s %d buffers from the clk_f trunk, worst setup to the DAC port registers %.1f ps" \
+        $name $count [get_property [lindex $paths 0] slack]]
+    } else {
+      puts "eco round: $name $count buffers from the clk_f trunk"
+    }
   }
 
-  # clock leaf over the slew limit
-  # The first sign-off of this pass read 60.7 ps at TT, against 60 ps, on one register of
-  # clk_h_leaf_39, a BUFx12f with 64.7 ps at its sinks at SS in a session of that corner alone.
-  # This session's slews at the leaf's sinks are not those of sign-off, so the leaf is named.
-  set leaf [$block findInst clk_h_leaf_39]
-  if {$leaf eq "NULL" || ![regexp {^BUFx12f_ASAP7_75t_(\S+)$} [[$leaf getMaster] getName] -> vt]} {
-    error "eco round: clk_h_leaf_39 is not the BUFx12f that sign-off named"
+  # early clk_f leaves later
+  # Registers on the leaves beside the clk_f trunk buffer (u_clocks) clocked at 79 ps at SS and
+  # 48 ps at FF in flat timing, those of the gearbox 140 um away at up to 190 and 152 ps, and
+  # three BUFx2 put such a leaf about 65 ps later at SS. Leaves whose registers clock more than
+  # 40 ps before the mean at SS, the window of the registers on the tready outputs, get BUFx2 on
+  # their input one at a time until no register of theirs is earlier than the floor above. The
+  # reset registers have left their leaves, and a leaf that clocks a held-out register stays.
+  set skipped [concat [dict keys $held_out] $resets]
+  set groups {}
+  set leaf_nets {}
+  dict for {name pin} [dict get $arrivals pins] {
+    if {$name in $skipped} continue
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend groups [[$iterm getInst] getName] $name
+        dict set leaf_nets [[$iterm getInst] getName] [$pin getNet]
+      }
+    }
   }
-  $leaf swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
-  puts "eco round: clk_h_leaf_39 a BUFx16f"
+  if {![dict size $groups]} {
+    error "eco round: no clk_f leaf found"
+  }
+  set held_pins {}
+  dict for {name pin} [dict get $arrivals pins] {
+    if {[dict exists $held_out $name]} {
+      dict set held_pins $pin 1
+    }
+  }
+  set early {}
+  dict for {leaf_name names} $groups {
+    set shared 0
+    foreach iterm [[dict get $leaf_nets $leaf_name] getITerms] {
+      if {[dict exists $held_pins $iterm]} {
+        set shared 1
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap name $names {dict get $arrivals registers $name SS}]]
+    if {!$shared && $earliest < [dict get $arrivals mean SS] - 40e-12} {
+      lappend early $leaf_name
+    }
+  }
+  puts "eco round: [llength $early] of [dict size $groups] clk_f leaves early: $early"
+  foreach leaf_name $early {
+    set names [dict get $groups $leaf_name]
+    for {set count 0} {1} {incr count} {
+      set arrivals [clk_f_arrivals $held_out]
+      clk_f_report $arrivals "$leaf_name with $count buffers" $names
+      if {![clk_f_early $arrivals $names 0]} break
+      if {$count == $most_buffers} {
+        error "eco round: $leaf_name still early behind $most_buffers buffers"
+      }
+      set leaf [$block findInst $leaf_name]
+      set input [$leaf findITerm A]
+      if {$input eq "NULL"} {
+        error "eco round: $leaf_name is a [[$leaf getMaster] getName], not a buffer"
+      }
+      delay_chain $input 1 ${leaf_name}_delay -0.6
+    }
+    puts "eco round: $leaf_name $count buffers on its input"
+  }
 
   lassign [worst] setup hold
   puts [format "eco round: func after the clock edits, setup %.1f ps, hold %.1f ps" $setup $hold]
