@@ -183,7 +183,7 @@ build/$(1)/route.stamp: flow/scripts/route.tcl flow/scripts/routing_layers.tcl f
 build/$(1)/5_route.odb: build/$(1)/5_cts.odb build/$(1)/route.stamp
 	$$(call openroad,$(1),route,5_route)
 
-build/$(1)/eco.stamp: flow/scripts/eco.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
+build/$(1)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
 	$$(stamp)
 build/$(1)/5_eco.odb: build/$(1)/5_route.odb build/$(1)/eco.stamp
 	INPUT=build/$(1)/5_route.odb OUTPUT=build/$(1)/5_route.spef $$(call openroad,$(1),extract,5_route_extract)
@@ -229,7 +229,7 @@ $(eval $(call layout_stages,lane,,,))
 $(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/stacker_dac.tcl build/lane/lane_FF.lib,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/lane/lane.lef,build/lane/6_final.gds))
 .PHONY: lane-cts lane-route lane-eco lane-final stacker-cts stacker-route stacker-eco stacker-final
 
-build/lane/lane_round.stamp: flow/scripts/lane_round.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl \
+build/lane/lane_round.stamp: flow/scripts/lane_round.tcl flow/scripts/eco_edits.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/libraries.tcl sdc/lane_func.sdc sdc/lane_shift.sdc FORCE
 	$(stamp)
 build/lane/5_eco.spef: build/lane/5_eco.odb flow/scripts/extract.tcl
@@ -240,7 +240,7 @@ build/lane/5_eco_round.odb: build/lane/5_eco.odb build/lane/5_eco.spef build/lan
 lane-eco-round: build/lane/5_eco_round.odb
 .PHONY: lane-eco-round
 
-build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
+build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/eco_edits.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
   flow/scripts/libraries.tcl sdc/stacker_func.sdc sdc/stacker_shift.sdc FORCE
 	$(stamp)
 build/stacker/5_eco.spef: build/stacker/5_eco.odb flow/scripts/extract.tcl

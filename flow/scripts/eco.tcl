@@ -17,20 +17,13 @@ read_sdc sdc/${level}_${mode}.sdc
 set_propagated_clock [all_clocks]
 
 source flow/scripts/routing_layers.tcl
+source flow/scripts/eco_edits.tcl
 global_route -start_incremental
 
 # nets that the func session left without wires get new guides in this session too
+set block [ord::get_db_block]
 if {$mode eq "shift"} {
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set iterm [lindex [$net getITerms] 0]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch $held
-  }
+  eco_guide_unwired $block
 }
 
 proc worst {} {
@@ -40,11 +33,7 @@ lassign [worst] setup hold
 puts [format "eco: $mode setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # cells before the repair
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_cells $block]
 
 if {$mode eq "func" && $level eq "lane"} {
   # hold margin on the crossings between the lane's two clocks
@@ -263,87 +252,22 @@ if {$mode eq "func"} {
   }
 }
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {200 40}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net on a new, moved or resized cell are removed
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $mode [dict size $touched] nets to route again"
+eco_legalise $block $before
+puts "eco: $mode [eco_unwire $block $before] nets to route again"
 global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file build/$level/5_eco_${mode}_congestion.rpt
 if {$mode eq "func"} {
   write_db build/$level/5_eco_func.odb
   exit
 }
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-if {!$unrouted} {
+if {![eco_unrouted $block]} {
   puts "eco: nothing to route"
   write_db build/$level/5_eco.odb
   exit
 }
 
 set route_options [list -output_drc build/$level/5_eco_drc.rpt -droute_end_iter [expr {$level eq "lane" ? 64 : 30}] -verbose 1]
-detailed_route {*}$route_options
+eco_detailed_route $block $route_options eco build/$level/5_eco_droute.log
 
-# nets that the router left with violations lose their wires and are routed again
-# In the second top pass one net at a lane's west edge kept a short into the lane and the supply
-# straps through every iteration of the reroute.
-proc violating_nets {report} {
-  set nets [dict create]
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} {
-        dict set nets $name 1
-      }
-    }
-  }
-  close $file
-  return [dict keys $nets]
-}
-foreach round {1 2} {
-  set names [violating_nets build/$level/5_eco_drc.rpt]
-  if {![llength $names]} break
-  puts "eco: round $round, [llength $names] nets with violations routed again: $names"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental {*}[lrange $congestion 2 end]
-  detailed_route {*}$route_options
-}
+eco_reroute $block build/$level/5_eco_drc.rpt $route_options eco
 write_db build/$level/5_eco.odb

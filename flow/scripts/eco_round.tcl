@@ -63,6 +63,7 @@ read_sdc sdc/${level}_${mode}.sdc
 set_propagated_clock [all_clocks]
 
 source flow/scripts/routing_layers.tcl
+source flow/scripts/eco_edits.tcl
 global_route -start_incremental
 
 set block [ord::get_db_block]
@@ -71,15 +72,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # nets that the func session left without wires get new guides in this session too
 if {$mode eq "shift"} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set iterm [lindex [$net getITerms] 0]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch $held
-  }
+  eco_guide_unwired $block
 }
 
 proc worst {} {
@@ -88,10 +81,7 @@ proc worst {} {
 lassign [worst] setup hold
 puts [format "eco round: $mode setup %.1f ps, hold %.1f ps" $setup $hold]
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_cells $block]
 
 # a chain of BUFx2 between a clock pin and its net, beside the pin's cell, numbered on from any
 # buffers that the chain already has
@@ -426,38 +416,8 @@ if {$mode eq "func"} {
 lassign [worst] setup hold
 puts [format "eco round: $mode after repair, setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {200 40}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net on a new, moved or resized cell are removed
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco round: $mode [dict size $touched] nets to route again"
+eco_legalise $block $before
+puts "eco round: $mode [eco_unwire $block $before] nets to route again"
 global_route -end_incremental {*}[lrange $congestion 2 end]
 if {$mode eq "func"} {
   write_db build/$level/5_eco_round_func.odb
@@ -498,30 +458,7 @@ global_route -allow_congestion -congestion_iterations 20 -verbose
 source flow/scripts/routing_layers.tcl
 
 set route_options [list -output_drc build/$level/5_eco_round_drc.rpt -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_options
+eco_detailed_route $block $route_options "eco round" build/$level/5_eco_round_droute.log
 
-# nets left with violations lose their wires and are routed again
-foreach round {1 2} {
-  set names {}
-  set file [open build/$level/5_eco_round_drc.rpt]
-  while {[gets $file line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS} && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $file
-  if {![llength $names]} break
-  puts "eco round: reroute $round, [llength $names] nets with violations: $names"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental {*}[lrange $congestion 2 end]
-  detailed_route {*}$route_options
-}
+eco_reroute $block build/$level/5_eco_round_drc.rpt $route_options "eco round"
 write_db build/$level/5_eco_round.odb

@@ -22,20 +22,13 @@ if {$mode eq "func"} {
 }
 
 source flow/scripts/routing_layers.tcl
+source flow/scripts/eco_edits.tcl
 global_route -start_incremental
 set block [ord::get_db_block]
 
 # nets that the func session left without wires get new guides in this session too
 if {$mode eq "shift"} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set iterm [lindex [$net getITerms] 0]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch $held
-  }
+  eco_guide_unwired $block
 }
 
 proc worst {} {
@@ -44,10 +37,7 @@ proc worst {} {
 lassign [worst] setup hold
 puts [format "lane round: $mode setup %.1f ps, hold %.1f ps" $setup $hold]
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_cells $block]
 
 # clock leaves over the slew limit
 # Sign-off holds clock pins to 60 ps at TT. At the top, a leaf with 64.7 ps at its sinks at SS
@@ -150,79 +140,21 @@ if {$setup < 0} {
 lassign [worst] setup hold
 puts [format "lane round: $mode after repair, setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {200 40}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net on a new, moved or resized cell are removed
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "lane round: $mode [dict size $touched] nets to route again"
+eco_legalise $block $before
+puts "lane round: $mode [eco_unwire $block $before] nets to route again"
 global_route -end_incremental {*}[lrange $congestion 2 end]
 if {$mode eq "func"} {
   write_db build/$level/5_eco_round_func.odb
   exit
 }
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-if {!$unrouted} {
+if {![eco_unrouted $block]} {
   puts "lane round: nothing to route"
   write_db build/$level/5_eco_round.odb
   exit
 }
 
 set route_options [list -output_drc build/$level/5_eco_round_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_options
-foreach round {1 2} {
-  set names {}
-  set file [open build/$level/5_eco_round_drc.rpt]
-  while {[gets $file line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS} && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $file
-  if {![llength $names]} break
-  puts "lane round: reroute $round, [llength $names] nets with violations: $names"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental {*}[lrange $congestion 2 end]
-  detailed_route {*}$route_options
-}
+eco_detailed_route $block $route_options "lane round" build/$level/5_eco_round_droute.log
+eco_reroute $block build/$level/5_eco_round_drc.rpt $route_options "lane round"
 write_db build/$level/5_eco_round.odb

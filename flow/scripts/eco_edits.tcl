@@ -1,0 +1,150 @@
+# edits shared by the ECO stages on a routed database
+# An ECO session records every cell's place and master before its edits. Afterwards only new and
+# resized cells move, the nets on any new, moved or resized cell lose their wires, and the global
+# router, started incrementally before the edits, gives those nets new guides. Nets that the
+# detailed router leaves with violations lose their wires and are routed again.
+
+# every cell's place and master
+proc eco_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+
+# nets that an earlier session left without wires get new guides in this one
+proc eco_guide_unwired {block} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set iterm [lindex [$net getITerms] 0]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $held
+  }
+}
+
+# only new and resized cells move
+proc eco_legalise {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {200 40}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net on a new, moved or resized cell are removed; returns their count
+proc eco_unwire {block before} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $touched]
+}
+
+# signal nets with more than one pin and no wires
+proc eco_unrouted {block} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# the signal nets named in a detailed router's violation report
+proc eco_violating_nets {report} {
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+# two more rounds for the nets that detailed_route, run with route_options writing report,
+# left with violations
+# In the second top pass one net at a lane's west edge kept a short into the lane and the supply
+# straps through every iteration of the reroute.
+proc eco_reroute {block report route_options label} {
+  foreach round {1 2} {
+    set names [eco_violating_nets $report]
+    if {![llength $names]} break
+    puts "$label: reroute $round, [llength $names] nets with violations: $names"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental {*}[lrange $::congestion 2 end]
+    eco_detailed_route $block $route_options $label [file rootname $report]_droute.log
+  }
+}
+
+# detailed routing, tried again for pins that lost their access points
+# The first ECO round of the top on the recovered lane stopped its detailed routing with DRT-1231
+# (a pin without access point) on a scan flop's SE pin whose net the session had not touched. The
+# nets of each cell named so lose their wires and get new guides, and routing runs again, twice
+# at most. The router's messages of each try are kept in transcript.
+proc eco_detailed_route {block route_options label transcript} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $transcript [list detailed_route {*}$route_options]} message]} {
+      return
+    }
+    set pins {}
+    set file [open $transcript]
+    while {[gets $file line] >= 0} {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+    close $file
+    if {![llength $pins] || $attempt == 3} {
+      error "$label: detailed routing stopped on try $attempt: $message"
+    }
+    puts "$label: try $attempt stopped on pins without access point, their cells' nets routed again: $pins"
+    global_route -start_incremental
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$label: no cell for the pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental {*}[lrange $::congestion 2 end]
+  }
+}
