@@ -303,3 +303,36 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
      - 0
      - 9,537
      - signoff-stacker.rst
+   * - lane, area recovery (smaller cells after the clock tree, 5 ps hold repair, second round), from the 1.0 placement
+     - lane
+     - f8a9141
+     - signoff run, SIGNOFF PASS, 26 checks, after two runs that failed the clock slew at TT (62.3 and 67.5 ps at one register)
+     - +271
+     - 0
+     - +9.0
+     -
+     - 0
+     - 4,947
+     - lane-area.rst
+   * - top on the recovered lane, second round by query, from synthesis
+     - stacker
+     - f8a9141
+     - first ECO round, detailed routing tried again after DRT-1231 (run not finished)
+     - -34 (global route)
+     - 
+     - 
+     - 2,112
+     - 0 (routing)
+     - 
+     - lane-area.rst
+   * - top, second round by query on the 1.0 layout (round onwards, from the release run's first round)
+     - stacker
+     - f8a9141
+     - signoff run stopped after 24 checks had passed (slack, clocks, lvs, equiv among them); drc and the rest not run
+     - 
+     - 
+     - 
+     - 2,042
+     - 0
+     - 
+     - lane-area.rst

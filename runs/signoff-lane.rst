@@ -1,6 +1,11 @@
 Lane sign-off
 =============
 
+Area recovery
+-------------
+
+The lane was rebuilt from its 1.0 placement with smaller cells after the clock tree, hold repaired to 5 ps outside the crossings and a second ECO round on a full extraction (commit f8a9141). ``signoff run signoff/lane.toml --record`` ended ``SIGNOFF PASS lane: 26 passed``, at 4,946.5 um2 of cells (56.77% with the taps), setup +271.1 ps and hold +9.0 ps worst over modes and corners. Two earlier runs of the same rebuild failed the clock slew at TT at one register of ``u_regs`` (62.3 and 67.5 ps against 60). The run, its figures and the attempts are in ``runs/lane-area.rst``.
+
 Third sign-off, crossing margin for flat timing
 -----------------------------------------------
 

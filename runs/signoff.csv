@@ -2,19 +2,19 @@ name,figure,value
 lane,bench_dac_samples_per_cycle,4
 lane,bench_latency_q_cycles,12
 lane,bench_stall_cycles,0
-lane,cell_area_um2,5111.03
+lane,cell_area_um2,4946.5
 lane,core_area_um2,8812.44
 lane,die_area_um2,9055.93
 lane,excepted_endpoints,1438
 lane,exceptions,7
-lane,hold_slack_ns,0.005138
+lane,hold_slack_ns,0.009019
 lane,multicycles,4
 lane,period_ns,1.7778
-lane,power_mw,3.38556
-lane,setup_slack_ns,0.217528
+lane,power_mw,3.3034
+lane,setup_slack_ns,0.27109
 lane,synth_cells,40911
 lane,timed_endpoints,6822
-lane,wire_length_um,203380
+lane,wire_length_um,202894
 stacker,bench_dac_samples_per_cycle,4
 stacker,bench_latency_q_cycles,12
 stacker,bench_stall_cycles,0

@@ -4,7 +4,9 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker](runs/stacker-final.png)
 
-Both levels give SIGNOFF PASS in the release run, one `make signoff` from a clean checkout that ends at commit a449733: `lane` with 26 checks and `stacker` with 28 (`runs/signoff-stacker.rst`, `runs/signoff.csv`). The clone was brought from commit 7767ab5 to a449733 while the run went on, before the stages that the later commits change had started, and the top's second ECO round was kept from the pass at commit 82a54a2, whose round script is that of a449733, rather than run again; the record says so in full. Flat timing of the release run passes all 59 of its figures: every one of the 24 crossing slacks is non-negative (`runs/crossings.rst`), insertion at the top registers is 400.8 ps for clk_h and 415.1 ps for clk_q against 420, and the skew of every domain is within its limit (clk_f 66.3 ps at SS and 78.1 ps at FF against 80). In its `make own-checks`, the four-state simulation, the scan shift through all 18 chains and the clock-phase simulation (6,689 clk_f edges, 1,645 frames, 0 errors) pass on the final netlists, and `make check-targets` fails only on the lane's utilisation (channels 10.37 um, SLVT share 4.09%, latency 12 clk_q cycles and IR drop pass). The block misses one target of its own, the lane's utilisation (58.64% against 58%, `signoff/pending`), and one rule of the flow: the top's global route leaves 2,042 overflow to the detailed router, which ends with no violation (`runs/stacker-route.rst`). The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`. This is release 1.0 (tag `v1.0`), with the lane's utilisation and the top's global-route overflow as its open items.
+Release 1.0 is commit 37d5643, with the figures of its release run, one `make signoff` from a clean checkout that ended at commit a449733: both levels give SIGNOFF PASS (`lane` with 26 checks, `stacker` with 28), flat timing passes all 59 of its figures, and the four-state simulation, the scan shift through all 18 chains and the clock-phase simulation pass on the final netlists (`runs/signoff-stacker.rst`). It missed one target of its own, the lane's utilisation (58.64% against 58%). The clone of that run was brought from commit 7767ab5 to a449733 while the run went on, and the top's second ECO round was kept from the pass at commit 82a54a2; the record says so in full.
+
+The work since (commits f8a9141 and 62566d6) recovers the lane's area and makes the top's second ECO round find its objects by query (`runs/lane-area.rst`). The lane keeps its crossing margin on the clk_h/clk_q crossings alone, repairs the rest of its hold to 5 ps with a second round on a full extraction, and gives logic gates with 700 ps of setup at SS the next smaller cell after its clock tree. Rebuilt from the 1.0 placement, it stands at 4,946.5 um2 of cells, 56.77% of its core with its taps, and gives SIGNOFF PASS with 26 checks. The top has not yet been signed off on the recovered lane, so its rows below are those of release 1.0. Release 1.1 is made by one uninterrupted `make signoff` from a clean checkout of its commit, `signoff run --release` on both levels and `make handoff` on that layout; that run has not been made, so 1.1 is not yet released, and each figure below names the run that made it. The top's global route still leaves about 2,100 overflow to the detailed router, which ends with no violation (`runs/stacker-route.rst`). The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
 
 ## Targets and results
 
@@ -12,16 +14,16 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS, 26 checks, in the release run (commit a449733) and in that of commit f93d5d6, the same figures as the third sign-off (27 checks with the lock, commit 6d22925); `--release` PASS, 28 checks, on that layout (commit 0e05d08) | `runs/signoff-lane.rst` |
+| lane sign-off | SIGNOFF PASS | PASS, 26 checks, after the area recovery (commit f8a9141, rebuilt from the 1.0 placement); PASS, 26 checks, in the 1.0 release run (commit a449733) | `runs/lane-area.rst`, `runs/signoff-lane.rst` |
 | DAC samples per clk_f cycle | 4 | 4 | bench `workload` |
 | stall cycles | 0 | 0 | bench `workload` |
 | fronthaul latency | at most 16 clk_q | 12 clk_q | bench `workload`, `make check-targets` |
 | mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 (stacker), 28 of 30 / 17 of 20 (lane), third-pass sign-off runs | `signoff run`, `runs/signoff-*.rst` |
 | RTL coverage, lines / branches | 90% / 90% | 99.1% / 98.1% (stacker), 99.2% / 97.8% (lane) | `signoff run --only coverage`, in CI |
 | reset statements with a run | every line | 18 of 18, 20 runs pass | `make reset-bench`, in CI |
-| lane setup / hold, func, worst corner | 0 ps | +338 ps (SS) / +5 ps (FF) | `runs/signoff-lane.rst` |
-| lane setup / hold, shift, worst corner | 0 ps | +4,390 ps (SS) / +14 ps (FF) | `runs/signoff-lane.rst` |
-| lane utilisation | 58% | 58.64% with taps (missed) | `make check-targets`, commit a449733, `signoff/pending` |
+| lane setup / hold, func, worst corner | 0 ps | +334.2 ps (SS) / +9.0 ps (FF) | `runs/lane-area.rst`, commit f8a9141 |
+| lane setup / hold, shift, worst corner | 0 ps | +271.1 ps (SS) / +9.0 ps (FF) | `runs/lane-area.rst`, commit f8a9141 |
+| lane utilisation | 58% | 56.77% with taps (4,946.5 um2 of cells and 56.3 um2 of taps on 8,812.4 um2); 58.64% in release 1.0 | `flow/scripts/target_figures.py` on the lane of commit f8a9141 (`runs/lane-area.rst`); `make check-targets` on release 1.0 |
 | channels between lanes | at most 12 um | 10.37 um, no cells | `make check-targets`, commit a449733 |
 | die outline | 9,056 / 119,736 um2 | 51.84 x 174.69 um / 497.72 x 240.57 um (2.07:1) | floorplans, `goals` check |
 | synthesised top cells | at most 201,000 (1.5 x 134,000) | 74,382 | `build/stacker/1_synth_cells.txt` |
@@ -61,6 +63,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the clock-phase and four-state simulations, the reset testbench with its checker faults (`make reset-bench reset-faults`), the proof that a scan flop ignores D while SE is 1 with its bad inputs (`make formal-scan-select formal-scan-select-cases`), the tests of the project's own checks on their good and bad inputs, the lane's flow through global placement with the floorplan check, and `signoff run --early` on the placed lane and on the synthesised top.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage with a second round and a threshold-voltage step on the top, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built, and the third pass needed none (all 24 crossings non-negative).
+`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree with the lane's smaller cells, routing, the ECO stage with a second round on both levels and a threshold-voltage step on the top, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built, and the third pass needed none (all 24 crossings non-negative).
 
-Other targets: `make cases` regenerates the bench vectors from the model, `make lane-final` and `make stacker-final` run one level to GDS, and `make clock-phase` runs the deliverable-2 simulation on the RTL.
+Other targets: `make cases` regenerates the bench vectors from the model, `make flat-lane-pins` prints the hold that the crossings inside each lane lose at the top (the specification's clock budget), `make lane-final` and `make stacker-final` run one level to GDS, and `make clock-phase` runs the deliverable-2 simulation on the RTL.
