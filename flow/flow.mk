@@ -251,7 +251,7 @@ build/stacker/5_eco_round.odb: build/stacker/5_eco.odb build/stacker/5_eco.spef 
 stacker-eco-round: build/stacker/5_eco_round.odb
 .PHONY: stacker-eco-round
 
-build/stacker/eco_vt.stamp: flow/scripts/eco_vt.tcl flow/scripts/libraries.tcl sdc/stacker_func.sdc FORCE
+build/stacker/eco_vt.stamp: flow/scripts/eco_vt.tcl flow/scripts/eco_edits.tcl flow/scripts/libraries.tcl sdc/stacker_func.sdc FORCE
 	$(stamp)
 build/stacker/5_eco_round.spef: build/stacker/5_eco_round.odb flow/scripts/extract.tcl
 	INPUT=build/stacker/5_eco_round.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_round_extract)

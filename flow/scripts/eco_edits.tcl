@@ -148,3 +148,51 @@ proc eco_detailed_route {block route_options label transcript} {
     global_route -end_incremental {*}[lrange $::congestion 2 end]
   }
 }
+
+# an extraction read for every corner, with the nets that bear an instance's name kept whole
+# The parasitics reader takes a node "name:index" of such a net for a pin of the instance, so the
+# net loses its wires in the session: every clock leaf and trunk net of the top among them
+# (clk_h_leaf_39 and clk_f_leaf_0 read no wire capacitance, 90 drivers unannotated and 316 in
+# part), which put the clk_f registers about 50 ps earlier than sign-off reads them. The nets are
+# read under the suffix that the final stage gives them, from a copy of the extraction whose name
+# map carries it, and take their own names back afterwards.
+proc eco_read_spef {block spef copy corners label} {
+  set clashing {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      dict set clashing [$net getName] $net
+    }
+  }
+  if {[dict size $clashing]} {
+    set net_indices {}
+    foreach line [split [exec grep {^\*D_NET } $spef] \n] {
+      dict set net_indices [lindex $line 1] 1
+    }
+    set input [open $spef]
+    set output [open $copy w]
+    set renamed 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $net_indices $index]
+          && [dict exists $clashing [string map {\\ ""} $name]]} {
+        set line "$index ${name}_net"
+        incr renamed
+      }
+      puts $output $line
+      if {$line eq "*PORTS" || [string match {\*D_NET *} $line]} break
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    puts "$label: [dict size $clashing] nets with an instance's name, $renamed of them in the extraction"
+    dict for {name net} $clashing {
+      $net rename ${name}_net
+    }
+    set spef $copy
+  }
+  foreach corner_name $corners {
+    read_spef -corner $corner_name $spef
+  }
+  dict for {name net} $clashing {
+    $net rename $name
+  }
+}

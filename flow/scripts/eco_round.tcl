@@ -12,58 +12,14 @@ source flow/scripts/libraries.tcl
 set ::clock_tree_built 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
-# nets that bear an instance's name
-# The parasitics reader takes a node "name:index" of such a net for a pin of the instance, so
-# the net lost its wires in this session (clk_h_leaf_39 and clk_f_leaf_0 read no wire
-# capacitance, 90 drivers unannotated and 316 in part), among them every clock leaf and trunk
-# net of the top. That put the clk_f registers about 50 ps earlier than sign-off reads them. The
-# nets are read under the suffix that the final stage gives them, from a copy of the extraction
-# whose name map carries it, and take their own names back afterwards.
+# the first round's extraction, with the nets that bear an instance's name kept whole
+source flow/scripts/eco_edits.tcl
 set block [ord::get_db_block]
-set clashing {}
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    dict set clashing [$net getName] $net
-  }
-}
-set spef build/$level/5_eco.spef
-if {[dict size $clashing]} {
-  set net_indices {}
-  foreach line [split [exec grep {^\*D_NET } $spef] \n] {
-    dict set net_indices [lindex $line 1] 1
-  }
-  set input [open $spef]
-  set spef build/$level/5_eco_round_${mode}_names.spef
-  set output [open $spef w]
-  set renamed 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $net_indices $index]
-        && [dict exists $clashing [string map {\\ ""} $name]]} {
-      set line "$index ${name}_net"
-      incr renamed
-    }
-    puts $output $line
-    if {$line eq "*PORTS" || [string match {\*D_NET *} $line]} break
-  }
-  fcopy $input $output
-  close $input
-  close $output
-  puts "eco round: [dict size $clashing] nets with an instance's name, $renamed of them in the extraction"
-  dict for {name net} $clashing {
-    $net rename ${name}_net
-  }
-}
-foreach corner_name $corners {
-  read_spef -corner $corner_name $spef
-}
-dict for {name net} $clashing {
-  $net rename $name
-}
+eco_read_spef $block build/$level/5_eco.spef build/$level/5_eco_round_${mode}_names.spef $corners "eco round"
 read_sdc sdc/${level}_${mode}.sdc
 set_propagated_clock [all_clocks]
 
 source flow/scripts/routing_layers.tcl
-source flow/scripts/eco_edits.tcl
 global_route -start_incremental
 
 set block [ord::get_db_block]

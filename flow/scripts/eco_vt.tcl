@@ -12,9 +12,8 @@ set margin 15.0
 read_db build/$level/5_eco_round.odb
 source flow/scripts/libraries.tcl
 set ::clock_tree_built 1
-foreach corner_name $corners {
-  read_spef -corner $corner_name build/$level/5_eco_round.spef
-}
+source flow/scripts/eco_edits.tcl
+eco_read_spef [ord::get_db_block] build/$level/5_eco_round.spef build/$level/5_eco_vt_names.spef $corners "eco vt"
 read_sdc sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
