@@ -81,8 +81,8 @@ Attempts that failed
 Top on the recovered lane
 -------------------------
 
-The top's second ECO round no longer names its objects (``flow/scripts/eco_round.tcl``). It finds the clk_f registers on the tready outputs through those ports, the clk_f leaves that clock more than 40 ps before the mean by their registers' arrivals, and the clock leaves over 62 ps of slew at SS by their sinks, and it adds BUFx2 one at a time, measuring after each. It reads the first round's extraction with the 316 nets that bear an instance's name renamed, since the parasitics reader takes a node of such a net for a pin of that instance: those nets, every clock leaf and trunk net of the top among them, had read no wire at all, which put the clk_f mean about 50 ps early in this session (146.9 ps at SS now, against 147 ps in sign-off). The first ECO round and the threshold-voltage step still read their extractions without that renaming.
+The top's second ECO round no longer names its objects (``flow/scripts/eco_round.tcl``). It finds the clk_f registers on the tready outputs through those ports, the clk_f leaves that clock more than 40 ps before the mean by their registers' arrivals, and the clock leaves over 62 ps of slew at SS by their sinks, and it adds BUFx2 one at a time, measuring after each. It reads the first round's extraction with the 316 nets that bear an instance's name renamed, since the parasitics reader takes a node of such a net for a pin of that instance: those nets, every clock leaf and trunk net of the top among them, had read no wire at all, which put the clk_f mean about 50 ps early in this session (146.9 ps at SS now, against 147 ps in sign-off). The threshold-voltage step reads its extraction through the same procedure (commit 9cef949). The first ECO round still reads its own without it, so its measured clk_f mean (92.4 ps at SS on the recovered lane) stands about 50 ps early, which the second round then corrects.
 
-On the first round's database of the 1.0 release run, the round found ``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync`` and gave each four BUFx2 (1.0: three and four), gave ``clk_f_leaf_0`` and ``clk_f_leaf_1`` three each, and upsized ``clk_h_leaf_39`` alone. Its func session ended at +13.8 ps of setup and +5.8 ps of hold, and the threshold-voltage step after it read -59.4 ps on ``u_bridge/state[2]``, a figure of that step's own reading, since sign-off passed the slack check (45 of 45 items) and the clock check (16 of 16). That sign-off was stopped after 24 checks had passed, with none failed, to free the machine; drc and the checks after it were not run.
+On the first round's database of the 1.0 release run, the round found ``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync`` and gave each four BUFx2 (1.0: three and four), gave ``clk_f_leaf_0`` and ``clk_f_leaf_1`` three each, and upsized ``clk_h_leaf_39`` alone. Its func session ended at +13.8 ps of setup and +5.8 ps of hold, and the threshold-voltage step after it read -113.9 ps before its 184 swaps and -59.4 ps after them (``u_bridge/state[2]``), figures of that step's own reading with the clock wires lost, since sign-off passed the slack check (45 of 45 items) and the clock check (16 of 16). Reading the same extraction with those nets kept whole, the step reads -33.3 ps before its swaps and +27.0 ps after 112. That sign-off was stopped after 24 checks had passed, with none failed, to free the machine; drc and the checks after it were not run.
 
 The top was then rebuilt from synthesis on the recovered lane (``make stacker-final THREADS=8``). Its synthesis, placement, clock tree and routing read the views of the first lane run (below, under the attempts), and its ECO stages those of the signed-off lane, since the lane's second round was changed while the top's routing ran; the leaf buffer that changed clocks only lane-internal registers. Routing ended with 2,112 overflow left to the detailed router and no violation. The detailed routing of the first ECO round stopped at DRT-1231 on the SE pin of ``u_polyphase/acc[7][23]``, a scan flop that the session had not moved; the routing is now tried again after the nets of such a cell lose their wires (``flow/scripts/eco_edits.tcl``, commit 62566d6), and the second try went past that point. The run had not reached sign-off when this record was last changed.
