@@ -85,4 +85,13 @@ The top's second ECO round no longer names its objects (``flow/scripts/eco_round
 
 On the first round's database of the 1.0 release run, the round found ``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync`` and gave each four BUFx2 (1.0: three and four), gave ``clk_f_leaf_0`` and ``clk_f_leaf_1`` three each, and upsized ``clk_h_leaf_39`` alone. Its func session ended at +13.8 ps of setup and +5.8 ps of hold, and the threshold-voltage step after it read -113.9 ps before its 184 swaps and -59.4 ps after them (``u_bridge/state[2]``), figures of that step's own reading with the clock wires lost, since sign-off passed the slack check (45 of 45 items) and the clock check (16 of 16). Reading the same extraction with those nets kept whole, the step reads -33.3 ps before its swaps and +27.0 ps after 112. That sign-off was stopped after 24 checks had passed, with none failed, to free the machine; drc and the checks after it were not run.
 
-The top was then rebuilt from synthesis on the recovered lane (``make stacker-final THREADS=8``). Its synthesis, placement, clock tree and routing read the views of the first lane run (below, under the attempts), and its ECO stages those of the signed-off lane, since the lane's second round was changed while the top's routing ran; the leaf buffer that changed clocks only lane-internal registers. Routing ended with 2,112 overflow left to the detailed router and no violation. The detailed routing of the first ECO round stopped at DRT-1231 on the SE pin of ``u_polyphase/acc[7][23]``, a scan flop that the session had not moved; the routing is now tried again after the nets of such a cell lose their wires (``flow/scripts/eco_edits.tcl``, commit 62566d6), and the second try went past that point. The run had not reached sign-off when this record was last changed.
+The top was then rebuilt from synthesis on the recovered lane (``make stacker-final THREADS=8``). Its synthesis, placement, clock tree and routing read the views of the first lane run (below, under the attempts), and its ECO stages those of the signed-off lane, since the lane's second round was changed while the top's routing ran; the leaf buffer that changed clocks only lane-internal registers. Routing ended with 2,112 overflow left to the detailed router and no violation. The detailed routing of the first ECO round stopped at DRT-1231 on the SE pin of ``u_polyphase/acc[7][23]``, a scan flop that the session had not moved; the routing is now tried again after the nets of such a cell lose their wires (``flow/scripts/eco_edits.tcl``, commit 62566d6). The second try went past that point, but as a detailed route of the whole top rather than of the touched nets: 23,084 violations after its first iteration (2,684 in the 1.0 run's ECO), 3,532 after its second, and 615 left at its end. The reroute of the 308 nets that those violations name started again at 2,363 violations. The run was stopped there, before the second round, and the top has no sign-off on the recovered lane.
+
+Open items
+----------
+
+- The top is not signed off on the recovered lane, and flat timing, ``make check-targets`` and the other own checks have not been run on that pair; the flat crossing holds in the table above are not timed. The release run of 1.1 (one ``make signoff`` from a clean checkout, then ``--release`` on both levels and ``make handoff``) is still to be made.
+- A detailed route stopped by DRT-1231 and tried again in the same session routes the whole top and did not converge (615 violations). A new session for the second try, or a placement change that frees the pin, was not tried.
+- The first ECO round reads its extraction with the nets that bear an instance's name unwired (see above).
+- Hold cells chosen for delay per um2 were not tried: the ECO stages now add 21 hold buffers, and the 1,798 of the clock-tree and routing stages are unchanged.
+

@@ -317,7 +317,7 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
    * - top on the recovered lane, second round by query, from synthesis
      - stacker
      - f8a9141
-     - first ECO round, detailed routing tried again after DRT-1231 (run not finished)
+     - first ECO round; detailed routing stopped on DRT-1231, the second try routed the whole top to 615 violations; stopped during the reroute of 308 nets
      - -34 (global route)
      - 
      - 

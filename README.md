@@ -6,7 +6,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 Release 1.0 is commit 37d5643, with the figures of its release run, one `make signoff` from a clean checkout that ended at commit a449733: both levels give SIGNOFF PASS (`lane` with 26 checks, `stacker` with 28), flat timing passes all 59 of its figures, and the four-state simulation, the scan shift through all 18 chains and the clock-phase simulation pass on the final netlists (`runs/signoff-stacker.rst`). It missed one target of its own, the lane's utilisation (58.64% against 58%). The clone of that run was brought from commit 7767ab5 to a449733 while the run went on, and the top's second ECO round was kept from the pass at commit 82a54a2; the record says so in full.
 
-The work since (commits f8a9141 and 62566d6) recovers the lane's area and makes the top's second ECO round find its objects by query (`runs/lane-area.rst`). The lane keeps its crossing margin on the clk_h/clk_q crossings alone, repairs the rest of its hold to 5 ps with a second round on a full extraction, and gives logic gates with 700 ps of setup at SS the next smaller cell after its clock tree. Rebuilt from the 1.0 placement, it stands at 4,946.5 um2 of cells, 56.77% of its core with its taps, and gives SIGNOFF PASS with 26 checks. The top has not yet been signed off on the recovered lane, so its rows below are those of release 1.0. Release 1.1 is made by one uninterrupted `make signoff` from a clean checkout of its commit, `signoff run --release` on both levels and `make handoff` on that layout; that run has not been made, so 1.1 is not yet released, and each figure below names the run that made it. The top's global route still leaves about 2,100 overflow to the detailed router, which ends with no violation (`runs/stacker-route.rst`). The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
+The work since (commits f8a9141 and 62566d6) recovers the lane's area and makes the top's second ECO round find its objects by query (`runs/lane-area.rst`). The lane keeps its crossing margin on the clk_h/clk_q crossings alone, repairs the rest of its hold to 5 ps with a second round on a full extraction, and gives logic gates with 700 ps of setup at SS the next smaller cell after its clock tree. Rebuilt from the 1.0 placement, it stands at 4,946.5 um2 of cells, 56.77% of its core with its taps, and gives SIGNOFF PASS with 26 checks. The top has not yet been signed off on the recovered lane: its rebuild stopped in the first ECO round, whose detailed routing stopped once on a pin without access point (DRT-1231) and, tried again, did not converge. Its rows below are those of release 1.0. Release 1.1 is made by one uninterrupted `make signoff` from a clean checkout of its commit, `signoff run --release` on both levels and `make handoff` on that layout; that run has not been made, so 1.1 is not yet released, and each figure below names the run that made it. The top's global route still leaves about 2,100 overflow to the detailed router, which ends with no violation (`runs/stacker-route.rst`). The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
 
 ## Targets and results
 
