@@ -20,6 +20,21 @@ define openroad
 	  || { tail -20 build/$(1)/$(3).log; exit 1; }
 endef
 
+# An ECO session that routes exits with status 3 when detailed routing stops on pins without
+# access point, and flow/scripts/eco_resume.tcl routes its saved database again, twice at most.
+# The resumption deletes the file that the stopped session wrote.
+define openroad_routed
+	LEVEL=$(1) openroad -no_init -threads $(THREADS) -exit flow/scripts/$(2).tcl > build/$(1)/$(3).log 2>&1; \
+	  status=$$?; \
+	  for try in 1 2; do \
+	    [ $$status -eq 3 ] && [ -s build/$(1)/eco_resume.tcl ] || break; \
+	    LEVEL=$(1) OUTPUT=$(4) openroad -no_init -threads $(THREADS) -exit flow/scripts/eco_resume.tcl \
+	      > build/$(1)/$(3)_resume$$try.log 2>&1; \
+	    status=$$?; \
+	  done; \
+	  [ $$status -eq 0 ] || { tail -20 build/$(1)/$(3).log; exit 1; }
+endef
+
 .PHONY: FORCE place lane stacker lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-report lane-abstract \
   stacker-synth stacker-floorplan stacker-macros stacker-pdn stacker-scan stacker-place stacker-report check-floorplan check-floorplan-stacker
 FORCE:
@@ -183,12 +198,12 @@ build/$(1)/route.stamp: flow/scripts/route.tcl flow/scripts/routing_layers.tcl f
 build/$(1)/5_route.odb: build/$(1)/5_cts.odb build/$(1)/route.stamp
 	$$(call openroad,$(1),route,5_route)
 
-build/$(1)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
+build/$(1)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/libraries.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
 	$$(stamp)
 build/$(1)/5_eco.odb: build/$(1)/5_route.odb build/$(1)/eco.stamp
 	INPUT=build/$(1)/5_route.odb OUTPUT=build/$(1)/5_route.spef $$(call openroad,$(1),extract,5_route_extract)
 	MODE=func $$(call openroad,$(1),eco,5_eco_func)
-	MODE=shift $$(call openroad,$(1),eco,5_eco)
+	MODE=shift $$(call openroad_routed,$(1),eco,5_eco,build/$(1)/5_eco.odb)
 
 build/$(1)/final.stamp: flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/final_sdc.tcl flow/scripts/libraries.tcl \
   sdc/$(1)_func.sdc sdc/$(1)_shift.sdc FORCE
@@ -229,25 +244,25 @@ $(eval $(call layout_stages,lane,,,))
 $(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/stacker_dac.tcl build/lane/lane_FF.lib,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/lane/lane.lef,build/lane/6_final.gds))
 .PHONY: lane-cts lane-route lane-eco lane-final stacker-cts stacker-route stacker-eco stacker-final
 
-build/lane/lane_round.stamp: flow/scripts/lane_round.tcl flow/scripts/eco_edits.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl \
+build/lane/lane_round.stamp: flow/scripts/lane_round.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/libraries.tcl sdc/lane_func.sdc sdc/lane_shift.sdc FORCE
 	$(stamp)
 build/lane/5_eco.spef: build/lane/5_eco.odb flow/scripts/extract.tcl
 	INPUT=build/lane/5_eco.odb OUTPUT=$@ $(call openroad,lane,extract,5_eco_extract)
 build/lane/5_eco_round.odb: build/lane/5_eco.odb build/lane/5_eco.spef build/lane/lane_round.stamp
 	MODE=func $(call openroad,lane,lane_round,5_eco_round_func)
-	MODE=shift $(call openroad,lane,lane_round,5_eco_round)
+	MODE=shift $(call openroad_routed,lane,lane_round,5_eco_round,build/lane/5_eco_round.odb)
 lane-eco-round: build/lane/5_eco_round.odb
 .PHONY: lane-eco-round
 
-build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/eco_edits.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
+build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
   flow/scripts/libraries.tcl sdc/stacker_func.sdc sdc/stacker_shift.sdc FORCE
 	$(stamp)
 build/stacker/5_eco.spef: build/stacker/5_eco.odb flow/scripts/extract.tcl
 	INPUT=build/stacker/5_eco.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_extract)
 build/stacker/5_eco_round.odb: build/stacker/5_eco.odb build/stacker/5_eco.spef build/stacker/eco_round.stamp
 	MODE=func $(call openroad,stacker,eco_round,5_eco_round_func)
-	MODE=shift $(call openroad,stacker,eco_round,5_eco_round)
+	MODE=shift $(call openroad_routed,stacker,eco_round,5_eco_round,build/stacker/5_eco_round.odb)
 stacker-eco-round: build/stacker/5_eco_round.odb
 .PHONY: stacker-eco-round
 

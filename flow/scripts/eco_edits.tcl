@@ -110,42 +110,55 @@ proc eco_reroute {block report route_options label} {
   }
 }
 
-# detailed routing, tried again for pins that lost their access points
-# The first ECO round of the top on the recovered lane stopped its detailed routing with DRT-1231
-# (a pin without access point) on a scan flop's SE pin whose net the session had not touched. The
-# nets of each cell named so lose their wires and get new guides, and routing runs again, twice
-# at most. The router's messages of each try are kept in transcript.
+# detailed routing, resumed in a new session after a stop on pins without access point
+# The top's first ECO round on the recovered lane stopped its detailed routing with DRT-1231 on a
+# scan flop's SE pin whose net the session had not touched. Routing again in the same session
+# treated every net as unrouted and did not converge, so the database is saved before routing,
+# and after such a stop the pins are written to build/LEVEL/eco_resume.tcl and the session exits
+# with status 3. flow/scripts/eco_resume.tcl then takes the saved database, removes the wires of
+# every net on those pins' cells and routes again.
 proc eco_detailed_route {block route_options label transcript} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $transcript [list detailed_route {*}$route_options]} message]} {
-      return
+  set saved [file rootname $transcript]_before.odb
+  write_db $saved
+  if {![catch {tee -file $transcript [list detailed_route {*}$route_options]} message]} {
+    return
+  }
+  set pins $::eco_access_pins
+  set file [open $transcript]
+  while {[gets $file line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $pins} {
+      lappend pins $pin
     }
-    set pins {}
-    set file [open $transcript]
-    while {[gets $file line] >= 0} {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $pins} {
-        lappend pins $pin
+  }
+  close $file
+  if {[llength $pins] == [llength $::eco_access_pins]} {
+    error "$label: detailed routing stopped: $message"
+  }
+  set resume [open build/$::env(LEVEL)/eco_resume.tcl w]
+  puts $resume [list set resume_db $saved]
+  puts $resume [list set resume_pins $pins]
+  puts $resume [list set resume_options $route_options]
+  puts $resume [list set resume_label $label]
+  puts $resume [list set resume_transcript $transcript]
+  close $resume
+  puts "$label: detailed routing stopped on pins without access point, resumed in a new session: $pins"
+  exit 3
+}
+set ::eco_access_pins {}
+
+# wires of every net on the cells of the given pins removed, for new guides
+proc eco_unwire_cells {block pins label} {
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$label: no cell for the pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
-    close $file
-    if {![llength $pins] || $attempt == 3} {
-      error "$label: detailed routing stopped on try $attempt: $message"
-    }
-    puts "$label: try $attempt stopped on pins without access point, their cells' nets routed again: $pins"
-    global_route -start_incremental
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "$label: no cell for the pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    global_route -end_incremental {*}[lrange $::congestion 2 end]
   }
 }
 
