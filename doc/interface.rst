@@ -446,7 +446,7 @@ Requests that meet
    * - ``rst_n`` asserted while an access waits on the bridge
      - the access ends with ERROR once the slave's synchroniser shows the reset. The slave then withdraws its request and raises none until the reset has ended, so a write is performed at most once and never after the reset
    * - ``hresetn`` asserted while an access waits on the bridge
-     - the bus transfer is abandoned. A request the clk_q side has already seen completes once, no other write is performed, and the next datapath access waits until its acknowledge has fallen
+     - the bus transfer is abandoned. A request the clk_q side has already seen completes once, and no other write is performed. The next datapath access is performed after it and answered with its own data, whatever the length of ``hresetn`` and the phase of hclk
    * - AHB transfer in the first hclk cycle after ``hresetn`` ends
      - accepted and performed
    * - AHB access in the first cycle after the datapath reset ends

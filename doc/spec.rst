@@ -556,9 +556,11 @@ Registers use synchronous resets, since no ASAP7 scan flop has an asynchronous o
 A reset of one domain alone does the following.
 
 - ``rst_n`` alone clears the datapath, its configuration, the taps and the written flags. The AHB slave keeps answering its own registers. A pending datapath access ends with a two-cycle ERROR response, and new datapath accesses get ERROR until the datapath reset ends. The clk_q side ignores a request that was already high when its reset ended.
-- ``hresetn`` alone clears the AHB slave and the hclk side's request flag. The datapath keeps streaming with its configuration. A request that the clk_q side has already seen completes once, and after ``hresetn`` ends the hclk side starts no request until the synchronised acknowledge reads low.
+- ``hresetn`` alone clears the AHB slave and the hclk side's request flag. The datapath keeps streaming with its configuration. A request that the clk_q side has already seen completes once, and its acknowledge is never taken for a later request (below).
 
 ``hresetn`` must be released synchronously to hclk (it is timed like the other AHB inputs). The slave uses it as a synchronous reset with no release synchroniser, so a transfer in the first cycle after release is accepted.
+
+The bridge is the only handshake whose two sides are reset apart. Its clk_q side answers a request from its own synchronised copy, which lags the request by up to three clk_q edges, so after ``hresetn`` has cut a request the clk_q side can still acknowledge it, and that acknowledge reaches the slave up to four clk_q cycles and two hclk cycles after the request fell. With ``hresetn`` at its minimum length, the slave's next request can already be high by then. Each request therefore carries a sequence bit (``req_seq``), which alternates from one request to the next, is kept through ``hresetn`` and is cleared while the slave shows the datapath reset, and the clk_q side acknowledges on the wire of that bit (``ack[1:0]``). The slave starts a request only when both synchronised acknowledges read low and completes it only on the acknowledge of its own bit. A late acknowledge of the cut request comes on the other wire and is ignored, and the clk_q side withdraws it once it sees the request low, which stays low for at least three hclk cycles (the two reset edges and the address phase) after ``hresetn``. The new request is then taken and answered with its own data, at every phase of hclk against clk_f, and the minimum length of ``hresetn`` has to cover no handshake. An acknowledge cut by ``rst_n`` is cleared with the clk_q side, and the slave raises no request while it shows the datapath reset, which lasts at least 16 clk_q cycles.
 
 Modes
 -----

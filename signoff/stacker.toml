@@ -66,7 +66,7 @@ reason = "the last register of a scan chain reaches its scan_out pin, which the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata", "u_bridge.resp_data", "u_bridge.resp_q"]
+from = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_seq", "u_bridge.resp_data", "u_bridge.resp_q"]
 reason = "payload registers that stay unchanged while the request or acknowledge that loads them is high, and are taken only after that signal has passed its synchroniser"
 
 # scan ports in func mode, which the tester holds, and every port in shift mode on scan_clk

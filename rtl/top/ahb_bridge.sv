@@ -10,7 +10,8 @@ module ahb_bridge
   input  logic [15:0] req_addr,
   input  logic [31:0] req_wdata,
   input  logic        req_write,
-  output logic        ack,
+  input  logic        req_seq,
+  output logic [1:0]  ack,
   output logic [31:0] resp_data,
   output logic [31:0] resp_q,
 
@@ -67,6 +68,7 @@ module ahb_bridge
   logic [15:0] cmd_addr;
   logic [31:0] cmd_wdata;
   logic        cmd_write;
+  logic        cmd_seq;
   logic        at_regs;
   logic        at_taps;
   logic        at_lanes;
@@ -111,6 +113,7 @@ module ahb_bridge
       cmd_addr <= req_addr;
       cmd_wdata <= req_wdata;
       cmd_write <= req_write;
+      cmd_seq <= req_seq;
     end
   end
 
@@ -126,7 +129,7 @@ module ahb_bridge
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      ack <= 1'b0;
+      ack <= 2'b00;
       dropped <= 1'b0;
     end else begin
       if (state != IDLE && state != RELEASE && !req_seen) begin
@@ -164,13 +167,13 @@ module ahb_bridge
           if (dropped || !req_seen) begin
             state <= IDLE;
           end else begin
-            ack <= 1'b1;
+            ack[cmd_seq] <= 1'b1;
             state <= RELEASE;
           end
         end
         default: begin
           if (!req_seen) begin
-            ack <= 1'b0;
+            ack <= 2'b00;
             state <= IDLE;
           end
         end

@@ -20,7 +20,8 @@ module ahb_slave (
   output logic [15:0] req_addr,
   output logic [31:0] req_wdata,
   output logic        req_write,
-  input  logic        ack,
+  output logic        req_seq,
+  input  logic [1:0]  ack,
   input  logic [31:0] resp_data,
   input  logic [31:0] resp_q
 );
@@ -36,7 +37,7 @@ module ahb_slave (
 
   state_t      state;
   logic        dp_view;
-  logic        ack_seen;
+  logic [1:0]  ack_seen;
   logic        accept;
   logic        mapped;
   logic        read_only;
@@ -61,7 +62,9 @@ module ahb_slave (
 
   // The acknowledge synchroniser is never reset, so that after hresetn the slave still sees
   // an acknowledge that the clk_q side holds high.
-  sync_2ff u_ack_sync (
+  sync_2ff #(
+    .WIDTH(2)
+  ) u_ack_sync (
     .clk  (hclk),
     .rst_n(1'b1),
     .d    (ack),
@@ -126,9 +129,9 @@ module ahb_slave (
             req <= 1'b0;
             hresp <= 1'b1;
             state <= ERROR_FIRST;
-          end else if (!req && !ack_seen) begin
+          end else if (!req && ack_seen == 2'b00) begin
             req <= 1'b1;
-          end else if (req && ack_seen) begin
+          end else if (req && ack_seen[req_seq]) begin
             req <= 1'b0;
             hrdata <= resp_data;
             if (access_corr_i) begin
@@ -175,9 +178,21 @@ module ahb_slave (
     end
   end
 
+  // request sequence bit
+  // It alternates from one request to the next and is kept through hresetn, and the clk_q side
+  // acknowledges on the wire of that bit. A late acknowledge of a request that hresetn cut comes
+  // on the other wire, so it is never taken for the next request.
+  always_ff @(posedge hclk) begin
+    if (dp_view) begin
+      req_seq <= 1'b0;
+    end else if (state == ACCESS && !req && ack_seen == 2'b00) begin
+      req_seq <= ~req_seq;
+    end
+  end
+
   // bridge payload, loaded only as a request starts and so stable while it is high
   always_ff @(posedge hclk) begin
-    if (state == ACCESS && !dp_view && !req && !ack_seen) begin
+    if (state == ACCESS && !dp_view && !req && ack_seen == 2'b00) begin
       req_addr <= access_addr;
       req_wdata <= hwdata;
       req_write <= access_write;

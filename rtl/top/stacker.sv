@@ -85,7 +85,8 @@ module stacker
   logic [15:0]         req_addr;
   logic [31:0]         req_wdata;
   logic                req_write;
-  logic                ack;
+  logic                req_seq;
+  logic [1:0]          ack;
   logic [31:0]         resp_data;
   logic [31:0]         resp_q;
   logic                adapt_en;
@@ -500,6 +501,7 @@ module stacker
     .req_addr     (req_addr),
     .req_wdata    (req_wdata),
     .req_write    (req_write),
+    .req_seq      (req_seq),
     .ack          (ack),
     .resp_data    (resp_data),
     .resp_q       (resp_q)
@@ -513,6 +515,7 @@ module stacker
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
     .req_write       (req_write),
+    .req_seq         (req_seq),
     .ack             (ack),
     .resp_data       (resp_data),
     .resp_q          (resp_q),
