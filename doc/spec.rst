@@ -633,7 +633,7 @@ The checker holds the design to these bounds, which follow from the statements a
      - ``mid_hresetn:1`` (workload vectors, ``retained``, ``slave_reset``), ``test=reset_ahb``
      - pass
    * - a transfer in the first hclk cycle after ``hresetn`` is accepted and performed
-     - ``first_hresetn:1``, ``mid_hresetn:1``, ``bridge_hresetn:1`` and ``:2`` (``first_ahb``)
+     - ``first_hresetn:1``, ``mid_hresetn:1``, ``bridge_hresetn:1`` and ``:2`` (``first_ahb``), ``bridge_stale:1`` and ``:2`` (``own_data``)
      - pass
    * - an access in the first cycle after the datapath reset ends gets ERROR while the slave still shows the reset, and is performed otherwise
      - ``first_rst_n:1`` (``first_after_datapath``)
@@ -641,12 +641,15 @@ The checker holds the design to these bounds, which follow from the statements a
    * - ``rst_n`` in each phase of a bridge transfer: a write is performed at most once, before the reset, and the bridge then takes the next request
      - ``bridge_rst_n:1`` and ``:2`` (``write_once``, ``first_ahb``, ``phase_cover``), ``test=reset_datapath``
      - pass
-   * - ``hresetn`` in each phase of a bridge transfer: a request that the clk_q side has seen completes once, no other write is performed, and the next request waits for the acknowledge to fall
+   * - ``hresetn`` in each phase of a bridge transfer: a request that the clk_q side has seen completes once, no other write is performed, and the next request is taken after it
      - ``bridge_hresetn:1`` and ``:2`` (``write_once``, ``first_ahb``, ``phase_cover``), ``test=reset_ahb``
      - pass
+   * - ``hresetn`` at its minimum length in each cycle of a bridge read or write, at 40 phases of hclk against clk_q: the next access in the first hclk cycle after ``hresetn`` returns its own data, and the cut write is performed at most once
+     - ``bridge_stale:1`` and ``:2`` (``own_data``, ``write_once``, ``phase_cover``)
+     - pass
 
-The results are those of the last run of the RTL (``make reset-bench``, 20 runs pass). A check listed in ``RESET_KNOWN_MISSES`` (``tests/sim.mk``) is reported and does not fail CI, and a listed check that no run shows any more fails it. The list is empty since the divider stop was changed after freeze, which ``stop_pulse`` had found. Runs named ``test=...`` belong to the main testbench and the sign-off command's bench.
+The results are those of the last run of the RTL (``make reset-bench``, 22 runs pass). A check listed in ``RESET_KNOWN_MISSES`` (``tests/sim.mk``) is reported and does not fail CI, and a listed check that no run shows any more fails it. The list is empty since the divider stop was changed after freeze, which ``stop_pulse`` had found. Runs named ``test=...`` belong to the main testbench and the sign-off command's bench.
 
 Two statements have no run. The clk_q side's refusal of a request that is still high when its reset ends cannot be reached from the ports, because the slave withdraws its request within three hclk cycles of the datapath reset, which lasts at least 16 clk_q cycles. The written flags of the correlation words are not read back after ``rst_n``.
 
-Every check fails on a wrong reference (``make reset-faults``, listed in ``tests/cases/reset_faults.txt``, run in CI). Three RTL faults are caught by their checks (``make reset-patches``, ``tests/cases/reset_patches.txt``): RAM enables gated by ``rst_q`` alone (``ram_reset``), tready without the asynchronous gating (``tready_async``) and a slave that requests again before the acknowledge falls (``write_once``).
+Every check fails on a wrong reference (``make reset-faults``, listed in ``tests/cases/reset_faults.txt``, run in CI). Four RTL faults are caught by their checks (``make reset-patches``, ``tests/cases/reset_patches.txt``): RAM enables gated by ``rst_q`` alone (``ram_reset``), tready without the asynchronous gating (``tready_async``), a slave that requests again before the acknowledge falls (``write_once``) and a slave that takes an acknowledge on either wire (``own_data``).

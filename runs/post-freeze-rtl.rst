@@ -1,7 +1,7 @@
 Post-freeze RTL changes
 =======================
 
-The first sign-off run of the top (``runs/signoff-stacker.rst``), the flat timing of the same layout and the reset testbench left four RTL faults in ``rtl/top``. The changes below fix them without touching the lane, the outline or the latency of 12 clk_q cycles. Timing after the changes is not known until the flow has run again from synthesis.
+The first sign-off run of the top (``runs/signoff-stacker.rst``), the flat timing of the same layout and the reset testbench found the RTL faults below in ``rtl/top``. Their changes touch neither the lane, the outline nor the latency of 12 clk_q cycles.
 
 RAM enables
 -----------
@@ -102,3 +102,14 @@ Not checked
 - Crossings. ``u_clocks.u_rst_sync_q`` is a second chain that ``rst_n`` reaches, and the reset entry in ``signoff/stacker.toml`` names only ``u_clocks.u_rst_sync``. The entry's ``to`` list needs ``u_clocks.u_rst_sync_q.rst_n_sync`` and ``u_clocks.u_rst_sync_q.sync_stage1``.
 - The two synchroniser flops have asynchronous clears, so they stay off the scan chains like those of ``u_rst_sync``.
 - Other reset paths are unchanged. ``dp_reset`` still holds the bridge, and its clk_f terms read down to -50 ps of hold at FF there (``u_bridge/cmd_addr[12]``, ``u_bridge/state``). ``rst_f`` to ``rst_h`` read -29 ps of hold at FF, and ``rst_q`` into the lanes' clk_h reset registers read -106 ps of setup at SS in the flat timing.
+
+Bridge acknowledge after hresetn
+--------------------------------
+
+A datapath read in the first hclk cycle after a two-edge ``hresetn`` could return the data of the read that ``hresetn`` had cut. The reset testbench's run ``bridge_stale`` puts ``hresetn`` at its minimum length in every hclk cycle of a bridge read and write of three kinds (a top register, a lane register and a calibration word), at 40 phases of hclk against clk_q, and reads lane 3 ``PILOT_AMP`` (0x1234) in the first hclk cycle after it. On the RTL before the change, seed 1 failed 43 of its 3,680 trials, among them::
+
+    read of 0x0110 (ADAPT_MU = 9), hresetn at hclk cycle 3, address phase 3.415 ns after a clk_q rise
+    check own_data: read of 0x1304 answered OKAY with 00000009, expected 00001234
+
+The clk_q side answers from its synchronised copy of the request, which still showed the cut request, so it acknowledged it for about one clk_q cycle after the slave had cleared the request. The slave had already raised the request of the next read, since its synchronised acknowledge still read low, and took the late acknowledge as its own. Each failing window was about 0.65 ns of hclk phase wide. Each request now carries a sequence bit, kept through ``hresetn``, and the clk_q side acknowledges on the wire of that bit, so the slave completes a request only on its own acknowledge (``rtl/top/ahb_slave.sv``, ``rtl/top/ahb_bridge.sv``, doc/spec.rst, Resets). On the new RTL both seeds pass all their trials, with about 435 acknowledges a run arriving after ``hresetn``, and the reset patch that lets the slave complete on either wire fails ``own_data``. The minimum length of ``hresetn`` is unchanged. The change adds three flops to the top and no port.
+

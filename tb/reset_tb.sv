@@ -162,7 +162,7 @@ module reset_tb;
   );
 
   // Lane ports, RAM pins and the bridge handshake, which the specification names but the
-  // top's ports do not show.
+  // top's ports do not show. The checker sees the acknowledge on either of its two wires.
   reset_checks u_checks (
     .clk_f      (clk_f),
     .rst_n      (rst_n),
@@ -181,7 +181,7 @@ module reset_tb;
     .corr_write ({dut.u_corr3.u_ram.wen_in, dut.u_corr2.u_ram.wen_in, dut.u_corr1.u_ram.wen_in, dut.u_corr0.u_ram.wen_in}),
     .corr_read  ({dut.u_corr3.u_ram.ren_in, dut.u_corr2.u_ram.ren_in, dut.u_corr1.u_ram.ren_in, dut.u_corr0.u_ram.ren_in}),
     .req        (dut.u_ahb.req),
-    .ack        (dut.u_bridge.ack)
+    .ack        (|dut.u_bridge.ack)
   );
 
   // run settings
@@ -212,11 +212,20 @@ module reset_tb;
     end
   end
 
+  // A test moves the phase of hclk by delaying one rising edge (hclk_delay_ns, set in the
+  // low phase before it).
+  real hclk_delay_ns = 0.0;
+
   initial begin
     #0.2;
     #(hclk_offset_ns);
     forever begin
-      #(hclk_ns / 2.0) hclk = 1'b1;
+      #(hclk_ns / 2.0);
+      if (hclk_delay_ns > 0.0) begin
+        #(hclk_delay_ns);
+        hclk_delay_ns = 0.0;
+      end
+      hclk = 1'b1;
       #(hclk_ns / 2.0) hclk = 1'b0;
     end
   end
@@ -1212,6 +1221,197 @@ module reset_tb;
              phase_hits[2], phase_hits[3], phase_hits[4], phase_hits[0]);
   endtask
 
+  // bridge_stale: hresetn at its minimum length in each hclk cycle of a bridge read or write,
+  // at many phases of hclk against clk_q, and then a read of another register in the first
+  // hclk cycle after hresetn. A late acknowledge of the access that hresetn cut must not end
+  // that read.
+  localparam int STALE_PHASES = 40;
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+    logic [31:0] value;
+  } target_t;
+
+  target_t stale_cut [3];
+  target_t stale_next;
+  realtime q_rise = -1.0;
+  realtime q_period = 0.0;
+  bit      stale_window = 0;
+  bit      stale_ack = 0;
+  int      stale_trials = 0;
+  int      stale_abandoned = 0;
+  int      stale_late = 0;
+  int      stale_misses = 0;
+  int      stale_phase_hits [5];
+
+  always @(posedge u_checks.lane_clk_q[0]) begin
+    if (q_rise >= 0.0) q_period = $realtime - q_rise;
+    q_rise = $realtime;
+  end
+
+  // an acknowledge that rises after hresetn and before the next request belongs to the cut access
+  always @(posedge u_checks.req) stale_window = 0;
+  always @(posedge u_checks.ack) if (stale_window) stale_ack = 1;
+
+  function automatic real wrap(input real value, input real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  function automatic logic [31:0] stale_value(input int index);
+    logic [31:0] value;
+    do value = random_word() & stale_cut[index].mask;
+    while (value == 0 || value == stale_cut[index].value || value == (stale_next.value & stale_cut[index].mask));
+    return value;
+  endfunction
+
+  // hclk cycles from the address phase of a read until the handshake has settled
+  task automatic stale_span(input int index, output int span);
+    logic [31:0] data;
+    response_t response;
+    int cycles;
+    span = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      bus_lock();
+      while (u_checks.phase != IDLE) @(negedge hclk);
+      @(negedge hclk);
+      hclk_delay_ns = real'(trial) * q_period / 8.0;
+      fork
+        u_bus.transfer(1'b0, stale_cut[index].address, '0, SIZE_WORD, data, response);
+        begin
+          int requests;
+          requests = u_checks.request_rises;
+          cycles = 0;
+          @(posedge hclk);
+          do begin
+            @(negedge hclk);
+            cycles++;
+          end while (cycles < 100 && (u_checks.request_rises == requests || u_checks.phase != IDLE));
+        end
+      join
+      bus_busy = 0;
+      if (cycles > span) span = cycles;
+    end
+  endtask
+
+  task automatic stale_trial(input int index, input bit write, input int cycle, input real phase);
+    logic [31:0] data;
+    logic [31:0] cut_data;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [15:0] address;
+    response_t response;
+    response_t cut_response;
+    phase_t seen;
+    string access;
+    string where;
+
+    address = stale_cut[index].address;
+    mask = stale_cut[index].mask;
+    value = stale_value(index);
+
+    // the last read before a cut write is of the cut register, so that its stale answer differs
+    if (write) read_check(address, stale_cut[index].value, mask, "write_once", " before the cut write");
+
+    // address phase at the rising edge that lands phase ns after a clk_q rise
+    bus_lock();
+    while (u_checks.phase != IDLE) @(negedge hclk);
+    @(negedge hclk);
+    hclk_delay_ns = wrap(phase - ($realtime + hclk_ns / 2.0 - q_rise), q_period);
+    seen = IDLE;
+    stale_ack = 0;
+
+    // hresetn sampled low at the rising edges cycle and cycle + 1 after the address phase
+    fork
+      u_bus.transfer(write, address, value, SIZE_WORD, cut_data, cut_response);
+      begin
+        repeat (cycle) @(negedge hclk);
+        #(0.5);
+        seen = u_checks.phase;
+        stale_window = 1;
+        hresetn = 1'b0;
+        @(posedge hclk);
+        @(posedge hclk);
+        @(negedge hclk);
+        #(0.5);
+        hresetn = 1'b1;
+      end
+    join
+
+    // the first hclk cycle after hresetn
+    u_bus.transfer(1'b0, stale_next.address, '0, SIZE_WORD, data, response);
+    bus_busy = 0;
+
+    stale_trials++;
+    stale_phase_hits[seen]++;
+    if (cut_response == ABANDONED) stale_abandoned++;
+    stale_window = 0;
+    if (stale_ack) stale_late++;
+    access = write ? "write" : "read";
+    where = $sformatf("hresetn at hclk cycle %0d of a %s of 0x%04h (address phase %0.3f ns after a clk_q rise, handshake in %s)",
+                      cycle, access, address, phase, seen.name());
+    if (response != OKAY || (data & stale_next.mask) != (stale_next.value & stale_next.mask)) stale_misses++;
+    if ((response != OKAY || (data & stale_next.mask) != (stale_next.value & stale_next.mask)) != wrong("own_data"))
+      fail("own_data", $sformatf("read of 0x%04h in the first cycle after %s answered %s with %08h, expected OKAY with %08h",
+                                 stale_next.address, where, response.name(), data, stale_next.value));
+    if (!write && cut_response == OKAY && (cut_data & mask) != (stale_cut[index].value & mask))
+      fail("own_data", $sformatf("cut read answered OKAY with %08h, expected %08h (%s)", cut_data, stale_cut[index].value, where));
+
+    // a cut write is performed once or not at all, and never again later
+    if (write) begin
+      read_value(address, data, "write_once");
+      if (cut_response == OKAY ? (data & mask) != value : (data & mask) != value && (data & mask) != stale_cut[index].value)
+        fail("write_once", $sformatf("0x%04h read %08h after %s answered %s, expected %08h%s", address, data, where,
+                                     cut_response.name(), value, cut_response == OKAY ? "" : $sformatf(" or %08h", stale_cut[index].value)));
+      stale_cut[index].value = stale_value(index);
+      write_ok(address, stale_cut[index].value, "write_once");
+      repeat (8) @(negedge hclk);
+      read_check(address, stale_cut[index].value, mask, "write_once", $sformatf(" written after %s", where));
+    end
+  endtask
+
+  task automatic stale_test();
+    int spans [3];
+    int offset;
+
+    u_source.use_random(32'(seed));
+    power_up();
+    stale_cut[0] = '{address: ADAPT_MU, mask: 32'h0000_000f, value: 32'h9};
+    stale_cut[1] = '{address: lane_reg(6, REF + 4 * 9), mask: 32'hffff_ffff, value: 32'h0};
+    stale_cut[2] = '{address: cal_word(1, 77), mask: 32'hffff_ffff, value: 32'h0};
+    stale_next = '{address: lane_reg(3, PILOT_AMP), mask: 32'h0000_7fff, value: 32'h1234};
+    write_ok(stale_next.address, stale_next.value);
+    foreach (stale_cut[index]) begin
+      if (index > 0) stale_cut[index].value = stale_value(index);
+      write_ok(stale_cut[index].address, stale_cut[index].value);
+      stale_span(index, spans[index]);
+    end
+    $display("bridge handshake spans: %0d, %0d and %0d hclk cycles, clk_q period %0.3f ns", spans[0], spans[1], spans[2], q_period);
+
+    // the phases of one run are spaced evenly from an offset that the seed draws
+    offset = random_below(1000);
+    for (int step = 0; step < STALE_PHASES; step++) begin
+      real phase;
+      phase = (real'(step) + real'(offset) / 1000.0) * q_period / real'(STALE_PHASES);
+      foreach (stale_cut[index]) begin
+        for (int cycle = 0; cycle <= spans[index]; cycle++) begin
+          stale_trial(index, 1'b0, cycle, phase);
+          stale_trial(index, 1'b1, cycle, phase);
+        end
+      end
+    end
+
+    for (int index = 0; index <= 4; index++) begin
+      phase_t phase;
+      phase = phase_t'(index);
+      if ((stale_phase_hits[index] == 0) != wrong("phase_cover")) fail("phase_cover", $sformatf("no hresetn landed in phase %s", phase.name()));
+    end
+    $display("bridge_stale: %0d trials, %0d cut accesses abandoned, %0d late acknowledges, %0d next reads answered wrongly",
+             stale_trials, stale_abandoned, stale_late, stale_misses);
+    $display("hresetn by handshake phase: idle %0d, request %0d, acknowledge %0d, withdraw %0d, settle %0d", stale_phase_hits[0],
+             stale_phase_hits[1], stale_phase_hits[2], stale_phase_hits[3], stale_phase_hits[4]);
+  endtask
+
   // release_phase: rst_n at its minimum length, released at each clk_f phase of the divider
   task automatic release_phase_test();
     real offset;
@@ -1243,6 +1443,7 @@ module reset_tb;
     real limit_us;
     string text;
     limit_us = 200.0;
+    if ($value$plusargs("test=%s", text) && text == "bridge_stale") limit_us = 4000.0;
     if ($value$plusargs("watchdog_us=%s", text)) limit_us = text.atoreal();
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: %s did not finish in %0.0f us", test, limit_us);
@@ -1264,6 +1465,7 @@ module reset_tb;
       "min_both": min_test(1'b1, 1'b1);
       "bridge_hresetn": bridge_test(1'b0);
       "bridge_rst_n": bridge_test(1'b1);
+      "bridge_stale": stale_test();
       "release_phase": release_phase_test();
       default: fail("test", $sformatf("no test named %s", test));
     endcase

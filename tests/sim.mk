@@ -35,7 +35,7 @@ sim-netlists:
 RESET_BENCH_BUILD ?= build/sim/reset_bench
 RESET_RUNS ?= mid_rst_n:1 mid_rst_n:2 mid_hresetn:1 first_hresetn:1 first_rst_n:1 release_phase:1 release_phase:2 \
   min_rst_n:1 min_rst_n:2 min_rst_n:3 min_hresetn:1 min_hresetn:2 min_hresetn:3 min_both:1 min_both:2 min_both:3 \
-  bridge_hresetn:1 bridge_hresetn:2 bridge_rst_n:1 bridge_rst_n:2
+  bridge_hresetn:1 bridge_hresetn:2 bridge_rst_n:1 bridge_rst_n:2 bridge_stale:1 bridge_stale:2
 RESET_KNOWN_MISSES ?=
 RESET_FAULTS = tests/cases/reset_faults.txt
 RESET_PATCHES = tests/cases/reset_patches.txt
