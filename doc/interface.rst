@@ -259,7 +259,7 @@ These registers answer with no wait state, whatever the state of the datapath. `
 Datapath registers
 ~~~~~~~~~~~~~~~~~~
 
-Every access from 0x0100 upwards crosses to clk_q through the bridge and inserts wait states. All are cleared by ``rst_n``.
+Every access from 0x0100 upwards, except reads at the Q addresses of the correlation window, crosses to clk_q through the bridge and inserts wait states. All are cleared by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ Every access from 0x0100 upwards crosses to clk_q through the bridge and inserts
 Tap registers
 ~~~~~~~~~~~~~
 
-``TAP`` of lane k and tap j (j below CANCEL_TAPS) is read and write. A write loads the tap into lane k. A read returns the top's copy, which is the value last written by software, by the tap adaptation, or for tap 0 by the calibration loader. Tap 0 as moved by the phase-calibration loop is read at lane register ``TAP0``. Taps at or above CANCEL_TAPS read zero and ignore writes.
+``TAP`` of lane k and tap j (j below CANCEL_TAPS) is read and write. A write loads the tap into lane k. A read returns the top's copy, which is the value last written by software, by the tap adaptation, or for tap 0 by the calibration loader. Tap 0 as moved by the phase-calibration loop is read at lane register ``TAP0``. Taps at or above CANCEL_TAPS read zero and ignore writes. After ``rst_n`` the copies read 1.0 for tap 0 and zero for the others.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -366,7 +366,7 @@ Lane registers
      - ``CORR_SAT``
      - RC
      - 0
-     - [15:0] saturation events of the correlator and phase loop
+     - [15:0] saturation events of the correlator and phase loop, counted only in windows whose ``corr_en`` is set
    * - 0x40 to 0x4C
      - ``TAP0`` to ``TAP3``
      - RO
@@ -378,12 +378,12 @@ Lane registers
      - 0
      - reference value of each tone for the phase loop
 
-Counters saturate at 0xFFFF and any write to a counter clears it. ``RC`` marks such a counter. ``TAP`` offsets at or above CANCEL_TAPS read zero.
+A read of ``CTRL``, ``PILOT_AMP``, ``LOOP_DELAY``, ``LOOP_MU`` or ``CORR_SHIFT`` returns the value last written, and the active copy is not readable. Counters saturate at 0xFFFF and any write to a counter clears it. ``RC`` marks such a counter. ``TAP`` offsets at or above CANCEL_TAPS read zero.
 
 Correlation RAM window
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Word w (0 to 127, {slot bit, tap, tone}) of pair p is read at 0x2000 + 0x400 p + 8w (I) and +4 (Q). A read at the I address reads the whole 64-bit word in one port cycle, returns I and keeps Q in ``CORR_Q``. A read at the Q address returns ``CORR_Q`` from the slave with no datapath access. Both halves of a word read as I then Q therefore always come from one dump. A write anywhere in the window gets ERROR. A word that no dump has written since power-up reads as undefined.
+Word w (0 to 127, {slot bit, tap, tone}) of pair p is read at 0x2000 + 0x400 p + 8w (I) and +4 (Q). A read at the I address reads the whole 64-bit word in one port cycle, returns I and keeps Q in ``CORR_Q``. A read at the Q address returns ``CORR_Q`` from the slave with no datapath access, and it is answered OKAY with no wait state, also during the datapath reset. Both halves of a word read as I then Q therefore always come from one dump. A write anywhere in the window gets ERROR. A word that no dump has written since power-up reads as undefined.
 
 Calibration RAM window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +393,7 @@ Entry e (0 to 255) of pair p is at 0x4000 + 0x800 p + 8e for antenna 2p and +4 f
 Wait states and errors
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An access to the datapath (0x0100 upwards, except the Q addresses of the correlation window) holds ``hreadyout`` low until the bridge's handshake completes, typically 8 to 12 hclk cycles. Only one access is in flight. An ERROR response is two cycles: ``hreadyout`` low with ``hresp`` high, then both high.
+An access to the datapath (0x0100 upwards, except the Q addresses of the correlation window) holds ``hreadyout`` low until the bridge's handshake completes, for at most 7 hclk cycles plus 14 clk_q cycles (16 hclk cycles at 200 MHz). The bound is that of a lane register read directly after another datapath access, with one edge of synchroniser uncertainty at each crossing, and it covers the first access after ``hresetn``. Only one access is in flight. An ERROR response is two cycles: ``hreadyout`` low with ``hresp`` high, then both high.
 
 Requests that meet
 ------------------
@@ -420,7 +420,7 @@ Requests that meet
    * - top's copy of a tap written in one clk_q cycle by software, the adaptation and the calibration loader (tap 0)
      - the software write is kept, else the adaptation's update, else the calibration load, and the others of that cycle are lost. An update always starts from the copy as it is in its own cycle, so a software write in an earlier cycle is the base of the next update
    * - tap loads of a pair waiting for the tap bus
-     - sent one at a time, lane 2p before lane 2p+1 and the lower tap first, each with the top's copy as it is when its transfer starts
+     - sent one at a time, one every five clk_q cycles, lane 2p before lane 2p+1 and the lower tap first, each with the top's copy as it is when its transfer starts. ``tap_load`` is high four to nine clk_q cycles after the edge at which the copy changes, as long as the bridge performs writes at least six clk_q cycles apart. It does so at an hclk of 200 MHz (12 cycles at least) unless ``hresetn`` cuts requests in a row, and writes that come faster can hold a load back behind repeated loads of higher priority
    * - setting written mid-dwell (``DWELL_SEL``, lane ``CTRL``, ``PILOT_AMP``, ``LOOP_DELAY``, ``LOOP_MU``, ``CORR_SHIFT``)
      - takes effect at the next dwell boundary, and a second write in the same dwell replaces the first. At the boundary itself, a lane setting strobed after the clk_q cycle of ``pil_dwell_end``, or a ``DWELL_SEL`` write performed in that cycle or later, waits for the following boundary
    * - tap written mid-dwell (software, calibration load, phase loop or adaptation)
@@ -436,7 +436,7 @@ Requests that meet
    * - ``SYNC_STATUS`` cleared while a misaligned sync pulse sets the flag
      - the write clears the flag at the clk_q rising edge after the one at which the bridge performs it. A pulse that sets the flag at that same edge keeps it set, and one that sets it at any of the four clk_f edges before is lost
    * - ``dac_sync`` pulse against ``rst_n``
-     - a pulse captured while ``rst_n`` is asserted or up to the third clk_f edge after it rises is ignored, since the reset still holds the divider, and the clocks restart from the release of ``rst_n``. A pulse captured from the fifth edge on, while the datapath reset lasts, aligns the clocks and restarts the stretcher. At the fourth edge either can happen, depending on where ``rst_n`` rises against clk_f
+     - a pulse captured while ``rst_n`` is asserted or up to the third clk_f edge after it rises is ignored, since the reset still holds the divider, and the clocks restart from the release of ``rst_n``. A pulse captured from the fifth edge on aligns the clocks and restarts the stretcher, and at the fourth edge either can happen, depending on where ``rst_n`` rises against clk_f. The last pulse that aligns is captured at the second clk_f edge before the clk_q edge at which tready would otherwise rise. A pulse captured at the next clk_f edge changes no clock and sets ``SYNC_STATUS.misaligned``
    * - stream sample offered at the clk_q edge after ``rst_n`` is asserted
      - not transferred, since tready is already low. clk_q can still rise once before the clocks stop, and whatever a lane registers at that edge is cleared by the reset
    * - AHB access to the datapath while ``rst_n`` holds it in reset

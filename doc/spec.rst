@@ -222,12 +222,12 @@ At each dump, when ``CTRL.loop_en`` and ``CTRL.corr_en`` are both set, the lane 
     d.Q    = (sg t_0.Q + sp t_0.I) >>> LOOP_MU
     t_0    = (sat16(t_0.I - d.I), sat16(t_0.Q - d.Q))
 
-A positive sp means the response leads its reference, and the step turns tap 0 back. A positive sg means it is too large, and the step shrinks tap 0. ``CORR_SHIFT`` is set by software to log2(L), so n is the average response over the window. The loop tracks phase and gain around the value last loaded from the calibration table. The new tap 0 takes effect like any tap load.
+A positive sp means the response leads its reference, and the step turns tap 0 back. A positive sg means it is too large, and the step shrinks tap 0. ``CORR_SHIFT`` is set by software to log2(L), so n is the average response over the window. The loop tracks phase and gain around the value last loaded from the calibration table. The new tap 0 takes effect like any tap load. The step reads c_0 and ``REF[m]`` in the fourth clk_q cycle after the cycle that carries the window's last monitor sample, and it reads and writes tap 0's shadow in the twelfth. ``LOOP_MU`` is usable from 1 to 13. At 0 a step moves tap 0 by its whole value, and above 13 the shift, which rounds down, leaves a tap 0 of magnitude 1.0 without a step in some directions. ``REF`` must be written before ``CTRL.loop_en`` is set, because with ``REF[m]`` at its reset value of 0 every step shrinks tap 0, and at ``LOOP_MU`` 0 the first step zeroes it. The loop never moves a tap 0 of zero, so software restores it with a tap write or a calibration load.
 
 Tap adaptation
 ~~~~~~~~~~~~~~
 
-When the dump slots of a lane pair have passed, at least one lane of the pair has dumped, and ``CTRL.adapt_en`` is set, the pair's adaptation sweep reads the correlation RAM and updates taps 1 to CANCEL_TAPS - 1 of both lanes. For lane k and tap j it sums over the tones m = 3 to 13, which lie inside the ±100 MHz antenna band, and skips a tone whose word or normalising word has not been written since ``rst_n``::
+A lane pair's adaptation sweep starts in the clk_q cycle after the last write of a burst of the pair's dump writes, if ``CTRL.adapt_en`` is set in that cycle. It reads the correlation RAM and updates taps 1 to CANCEL_TAPS - 1 of both lanes. For lane k and tap j it sums over the tones m = 3 to 13, which lie inside the ±100 MHz antenna band, and skips a tone whose word or normalising word has not been written since ``rst_n``::
 
     b      = own word c_0 of tone m        (neighbour taps)
            = own word c_0 of tone 15 - m   (image taps)
@@ -239,9 +239,9 @@ When the dump slots of a lane pair have passed, at least one lane of the pair ha
     delta  = rnd(g * cal_k, 15 + ADAPT_MU)
     t_j    = (sat16(t_j.I - delta.I), sat16(t_j.Q - delta.Q))
 
-msb(x) is the position of the highest set bit (msb(0) is taken as 0). The shift by s brings the own word to 15 bits, so q is the ratio of the two words scaled by ``|b'|^2 / 2^15``, which lies between 2^13 and 2^16. The normalisation removes the per-tone phase of the analog path (its magnitude is only coarse, which scales the step size of each tone by up to eight). The image tap's word lies at -f, so it is normalised by the own word of tone 15 - m, which lies within half a tone spacing of -f. The product with the lane's calibration coefficient cal_k (the value last sent on ``cal_data``, 1.0 after ``rst_n``) keeps the update stable whatever the phase of the own tap. ``ADAPT_MU`` (0 to 15) sets the step. The loop is a delayed LMS, since a sweep sums words up to 15 dwells old, and it is stable for ``ADAPT_MU`` of 6 and more. In the reference model's closed loop, 4 diverges, 5 oscillates and 6 settles in about 22 dwells. ``REF``, ``ADAPT_MU`` and the top's ``CTRL`` are read when they are used and take effect when written.
+msb(x) is the position of the highest set bit (msb(0) is taken as 0). The shift by s brings the own word to 15 bits, so q is the ratio of the two words scaled by ``|b'|^2 / 2^15``, which lies between 2^13 and 2^16. The normalisation removes the per-tone phase of the analog path (its magnitude is only coarse, which scales the step size of each tone by up to eight). The image tap's word lies at -f, so it is normalised by the own word of tone 15 - m, which lies within half a tone spacing of -f. The product with the lane's calibration coefficient cal_k (the value last sent on ``cal_data``, 1.0 after ``rst_n``) keeps the update stable whatever the phase of the own tap. ``ADAPT_MU`` (0 to 15) sets the step. The loop is a delayed LMS, since a sweep sums words up to 15 dwells old, and it is stable for ``ADAPT_MU`` of 6 and more. In the reference model's closed loop, 4 diverges, 5 oscillates and 6 settles in about 22 dwells. The update of a tap reads its lane's cal_k ten clk_q cycles before the cycle in which it writes the tap's copy, and it reads ``ADAPT_MU`` in four cycles, for the rounding of I and Q eight and seven cycles before that cycle and for the scaling of I and Q in the cycle before it and in that cycle. A write of ``ADAPT_MU`` between those reads gives that one update a step rounded for one value and scaled by the other, and a calibration load during a sweep gives each tap's update the old or the new coefficient.
 
-The phase loop's t_0 and the adaptation's t_j are the latest values, that is the shadows. The sweep is a read-modify-write of the top's copy of each tap, followed by a tap load into the lane's shadow. Its RAM reads yield to AHB reads of the correlation RAM, each of which delays it by one cycle. A sweep starts in the cycle after a burst of dump writes ends, and a burst that ends during a sweep starts one more, so a lane whose ``corr_en`` is clear still has its taps updated from its older words when the other lane of its pair dumps. The sweep runs on one multiplier per pair. With its tap loads it takes at most 60 + 100 (CANCEL_TAPS - 1) clk_q cycles after the dump when no other request meets it (160 at two taps), so with ``LOOP_DELAY`` at most L - 192 at two taps the updates of the window of dwell t become active at the start of dwell t + 2, as do the phase loop's. Three and four taps need a longer dwell or a shorter delay in the same proportion.
+The phase loop's t_0 and the adaptation's t_j are the latest values, that is the shadows. The sweep is a read-modify-write of the top's copy of each tap, followed by a tap load into the lane's shadow. Its RAM reads yield to AHB reads of the correlation RAM, each of which delays it by one cycle. A burst that ends during a sweep starts one more sweep in the cycle after that sweep's last RAM read, if ``CTRL.adapt_en`` is set then, and several such bursts start only one. A burst that ends while ``CTRL.adapt_en`` is clear and no sweep runs is never swept. A lane whose ``corr_en`` is clear still has its taps updated from its older words when the other lane of its pair dumps. The sweep reads lane 2p, then lane 2p+1, taps 1 upwards and tones 3 to 13, and for each tone the own word and then the tap word, so the own words are read again for each tap. Each read returns the word as it is in the RAM in its cycle, so a dump burst that meets a sweep gives each read the old or the new word. The sweep runs on one multiplier per pair. With its tap loads it takes at most 60 + 100 (CANCEL_TAPS - 1) clk_q cycles after the dump when no other request meets it (160 at two taps), so with ``LOOP_DELAY`` at most L - 192 at two taps the updates of the window of dwell t become active at the start of dwell t + 2, as do the phase loop's. Three and four taps need a longer dwell or a shorter delay in the same proportion.
 
 Memories
 --------
@@ -267,7 +267,7 @@ The memories run on clk_q and sit behind wrappers in ``rtl/lib`` with models of 
 Calibration loader
 ~~~~~~~~~~~~~~~~~~
 
-A write of ``CAL_INDEX`` or ``CAL_RELOAD`` makes each pair controller read entry ``CAL_INDEX`` of its calibration RAM and send each lane its coefficient on ``cal_data`` with ``cal_load``. The lane sets tap 0 to the coefficient, and the top keeps it as cal_k for the tap adaptation.
+A write of ``CAL_INDEX`` or ``CAL_RELOAD`` makes each pair controller read entry ``CAL_INDEX`` of its calibration RAM and send each lane its coefficient on ``cal_data`` with ``cal_load``. ``cal_load`` is high in the sixth clk_q cycle after the edge at which the bridge performs the write, whatever other requests are pending. The lane sets tap 0 to the coefficient, and the top keeps it as cal_k for the tap adaptation.
 
 Clocks
 ------
