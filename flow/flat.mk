@@ -6,27 +6,28 @@ FLAT_LANE_V ?= build/lane/6_final.v
 FLAT_TOP_SPEF ?= build/stacker/6_final.spef
 FLAT_LANE_SPEF ?= build/lane/6_final.spef
 FLAT_THREADS ?= 2
+FLAT_OUT ?= build/flat
 
-FLAT_RESULTS = $(foreach mode,func shift,$(foreach corner,SS FF,build/flat/$(mode)_$(corner).json))
+FLAT_RESULTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_OUT)/$(mode)_$(corner).json))
 
 .PHONY: flat-timing flat-report
 
 # The sessions always run, two at a time, since the inputs can be switched on the command line.
 flat-timing: $(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
-	@mkdir -p build/flat
-	rm -f $(FLAT_RESULTS) build/flat/crossings.rst build/flat/clock_targets.txt
+	@mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_RESULTS) $(FLAT_OUT)/crossings.rst $(FLAT_OUT)/clock_targets.txt
 	$(MAKE) --no-print-directory -f $(FLAT_MK) -j 2 $(FLAT_RESULTS)
 	$(MAKE) --no-print-directory -f $(FLAT_MK) flat-report
 
 # The bus protocol of the lane's multicycle paths is asserted in the lane RTL, which the testbench runs.
 flat-report:
-	$(PYTHON) flow/flat_report.py --results build/flat --sdc sdc --testbench tb rtl
+	$(PYTHON) flow/flat_report.py --results $(FLAT_OUT) --sdc sdc --testbench tb rtl
 
-$(FLAT_RESULTS): build/flat/%.json:
+$(FLAT_RESULTS): $(FLAT_OUT)/%.json:
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) RESULT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  TOP_V=$(FLAT_TOP_V) LANE_V=$(FLAT_LANE_V) TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_LANE_SPEF) \
-	  sta -no_init -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
-	  || { tail -20 build/flat/$*.log; exit 1; }
+	  sta -no_init -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
+	  || { tail -20 $(FLAT_OUT)/$*.log; exit 1; }
 
 .PHONY: flat-report-test
 flat-report-test:
@@ -35,10 +36,10 @@ flat-report-test:
 # hold that the crossings inside each lane lose at the top (the specification's clock budget)
 .PHONY: flat-lane-pins
 flat-lane-pins: $(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
-	@mkdir -p build/flat
+	@mkdir -p $(FLAT_OUT)
 	@for corner in FF SS; do \
 	  CORNER=$$corner FLOW_HOME=$(FLOW_HOME) TOP_V=$(FLAT_TOP_V) LANE_V=$(FLAT_LANE_V) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    LANE_SPEF=$(FLAT_LANE_SPEF) sta -no_init -threads $(FLAT_THREADS) -exit flow/scripts/flat_lane_pins.tcl \
-	    > build/flat/lane_pins_$$corner.log 2>&1 || { tail -5 build/flat/lane_pins_$$corner.log; exit 1; }; \
-	  grep -E "^(common|$$corner )" build/flat/lane_pins_$$corner.log; \
+	    > $(FLAT_OUT)/lane_pins_$$corner.log 2>&1 || { tail -5 $(FLAT_OUT)/lane_pins_$$corner.log; exit 1; }; \
+	  grep -E "^(common|$$corner )" $(FLAT_OUT)/lane_pins_$$corner.log; \
 	done

@@ -15,7 +15,10 @@ CROSSINGS = [f"{launch}->{capture}" for launch in DATAPATH_CLOCKS for capture in
              if launch != capture]
 REGION_FIGURES = ["pins", "min", "max", "mean", "skew"]
 INPUTS = {"top_netlist": "top netlist", "lane_netlist": "lane netlist", "top_spef": "top SPEF",
-          "lane_spef": "lane SPEF", "constraints": "constraints"}
+          "lane_spef": "lane SPEF", "constraints": "constraints", "lane_constraints": "lane constraints"}
+CONSTRAINT_INPUTS = ("constraints", "lane_constraints")
+# endpoints that a session lists for each check, worst first
+LISTED = 50
 
 # limits in ps, from the clock targets of the specification
 INSERTION = {("clk_f", "top"): 350, ("clk_h", "top"): 420, ("clk_q", "top"): 420,
@@ -143,6 +146,63 @@ def load(path, mode, corner):
     return result
 
 
+def violation_list(result, check):
+    worst = result["worst_slack"][check]
+    where = f"violations.{check}"
+    listing = section(section(result, "violations", ""), check, "violations")
+    count = number(section(listing, "count", where), f"{where}.count")
+    if count < 0 or count != int(count):
+        raise Malformed(f"{where}.count is not an endpoint count")
+    count = int(count)
+    endpoints = section(listing, "endpoints", where)
+    if not isinstance(endpoints, list):
+        raise Malformed(f"{where}.endpoints is not a list")
+    for index, entry in enumerate(endpoints):
+        place = f"{where}.endpoints[{index}]"
+        for key in ("start", "end", "launch", "capture"):
+            value = section(entry, key, place)
+            if not isinstance(value, str) or not value:
+                raise Malformed(f"{place}.{key} is not a name")
+        if number(section(entry, "slack", place), f"{place}.slack") >= 0:
+            raise Malformed(f"{place}.slack is not negative")
+    slacks = [entry["slack"] for entry in endpoints]
+    if slacks != sorted(slacks):
+        raise Malformed(f"{where}.endpoints are not worst first")
+    if len(endpoints) != min(count, LISTED):
+        raise Malformed(f"{where} lists {len(endpoints)} of {count} endpoints, expected {min(count, LISTED)}")
+    if worst == "no paths" or worst >= 0:
+        if count:
+            raise Malformed(f"{where} counts {count} endpoints below 0 ps under a worst slack of {worst}")
+    elif not endpoints or abs(endpoints[0]["slack"] - worst) > 0.15:
+        raise Malformed(f"{where} does not start at the worst slack, {worst:.1f} ps")
+    return count, endpoints
+
+
+def applied_exceptions(result):
+    applied = section(result, "lane_exceptions", "")
+    if not isinstance(applied, list):
+        raise Malformed("lane_exceptions is not a list")
+    for index, entry in enumerate(applied):
+        where = f"lane_exceptions[{index}]"
+        for key in ("place", "command"):
+            if not isinstance(section(entry, key, where), str) or not entry[key]:
+                raise Malformed(f"{where}.{key} is not a text")
+        if not re.fullmatch(r".+:\d+", entry["place"]):
+            raise Malformed(f"{where}.place is not a file and line")
+        objects = section(entry, "objects", where)
+        if not isinstance(objects, list):
+            raise Malformed(f"{where}.objects is not a list of counts")
+        for count in objects:
+            number(count, f"{where}.objects")
+        names(section(entry, "launch_clocks", where), f"{where}.launch_clocks")
+    return applied
+
+
+def exception_key(place, command):
+    file, _, line = place.rpartition(":")
+    return pathlib.PurePath(file).name, line, " ".join(command.split())
+
+
 # constraint files
 
 class Unparsed(Exception):
@@ -252,6 +312,7 @@ class Constraints:
         self.scopes = {}
         self.exceptions = []
         self.bounds = []
+        self.disables = []
         self.problems = []
 
     def read(self, path, label=None, variables=None, scope=None):
@@ -290,6 +351,9 @@ class Constraints:
                              "options": parse_options(words), "variables": dict(variables),
                              "reason": comment_above(lines, line - 1)}
                     (self.exceptions if name in EXCEPTIONS else self.bounds).append(entry)
+                elif name == "set_disable_timing":
+                    self.disables.append({"place": place, "scope": scope, "command": " ".join(command.split()),
+                                          "name": name, "reason": comment_above(lines, line - 1)})
                 elif any(re.search(rf"(^|[\s\[{{;]){keyword}\b", command) for keyword in EXCEPTIONS + BOUNDS):
                     raise Unparsed(f"{' '.join(command.split())[:60]}... holds a timing exception inside "
                                    f"a block, which this reading does not follow")
@@ -446,6 +510,24 @@ def endpoint(constraints, exception, keys, direction):
         else:
             raise Unparsed(f"{value} is not a clock or port collection, so its clocks are not known")
     return clocks, unclocked, "; ".join(texts)
+
+
+def lane_launch(constraints, exception):
+    # The clocks of the lane's input delays on the ports an exception starts at, or None when it
+    # does not start at ports.
+    values = [value for option, value in exception["options"]["options"]
+              if option in ("-from", "-rise_from", "-fall_from")]
+    if not values:
+        return None
+    clocks = set()
+    for value in values:
+        kind, found = resolve(value, exception["variables"])
+        if kind == "names" and not all(name in constraints.scopes[exception["scope"]]["clocks"] for name in found):
+            kind = "ports"
+        if kind != "ports":
+            return None
+        clocks.update(constraints.port_clocks(exception["scope"], found, "input")[0])
+    return clocks
 
 
 def bound_of(constraints, exception):
@@ -619,7 +701,7 @@ def main():
         verdict(len(commits) == 1, "commit of the sessions", f"{len(commits)} seen", "one",
                 "" if len(commits) == 1 else f"sessions of commits {' '.join(sorted(commits))}")
     for name in INPUTS:
-        if name == "constraints":
+        if name in CONSTRAINT_INPUTS:
             continue
         digests = {result["inputs"][name]["sha256"] for result in results.values()}
         if results:
@@ -645,6 +727,29 @@ def main():
                     f"{int(unclocked['top']):>5} top, {int(unclocked['lanes'])} in lanes")
             lines.append(line)
             print(line)
+
+    # worst setup and hold of every session, with its endpoints below 0 ps
+    sessions = {}
+    for mode, corner in SESSIONS:
+        result = results.get((mode, corner))
+        for check in ("setup", "hold"):
+            label = f"worst {check} {mode} {corner}"
+            if result is None:
+                verdict(False, label, "no figure", ">= 0 ps", f"{mode}_{corner}.json unusable")
+                continue
+            worst = result["worst_slack"][check]
+            try:
+                count, endpoints = violation_list(result, check)
+            except Malformed as error:
+                verdict(False, label, "no list", ">= 0 ps", str(error))
+                continue
+            sessions[mode, corner, check] = (worst, count, endpoints)
+            if worst == "no paths":
+                verdict(False, label, "no paths", ">= 0 ps", "the session timed no path of this check")
+                continue
+            reason = "" if worst >= 0 else (f"{endpoints_text(count)} below 0 ps, the worst "
+                                            f"{endpoints[0]['start']} to {endpoints[0]['end']}")
+            verdict(worst >= 0, label, f"{worst:.1f} ps", ">= 0 ps", reason)
 
     # crossings, functional mode only since shift mode has scan_clk alone
     rows = []
@@ -705,6 +810,58 @@ def main():
             verdict(False, f"constraints {mode} {corner}", "not parsed", "", f"{label} is not in {arguments.sdc}")
         elif constraints.files[label] != used["sha256"]:
             verdict(False, f"constraints {mode} {corner}", "changed", "", f"{label} changed after the session")
+
+    # The lane's exceptions, which every session must have applied in every lane instance as the
+    # lane's constraints of its mode give them, with the clocks that the lane's input delays give.
+    lane_rows = {}
+    for mode, corner in SESSIONS:
+        result = results.get((mode, corner))
+        if result is None:
+            continue
+        used = result["inputs"]["lane_constraints"]
+        lane_label = f"{arguments.sdc.name}/{pathlib.Path(used['path']).name}"
+        label = f"lane exceptions {mode} {corner}"
+        try:
+            applied = applied_exceptions(result)
+        except Malformed as error:
+            verdict(False, label, "no list", f"as {lane_label}", str(error))
+            continue
+        problems = []
+        if lane_label not in constraints.files:
+            problems.append(f"{lane_label} is not in {arguments.sdc}")
+        elif constraints.files[lane_label] != used["sha256"]:
+            problems.append(f"{lane_label} changed after the session")
+        expected = {exception_key(entry["place"], entry["command"]): entry
+                    for entry in constraints.exceptions + constraints.bounds + constraints.disables
+                    if entry["scope"] == lane_label}
+        seen = {exception_key(entry["place"], entry["command"]): entry for entry in applied}
+        missing = [entry["place"] for key, entry in expected.items() if key not in seen]
+        extra = [entry["place"] for key, entry in seen.items() if key not in expected]
+        if missing:
+            problems.append(f"not applied: {', '.join(missing)}")
+        if extra:
+            problems.append(f"not in {lane_label}: {', '.join(extra)}")
+        for key, entry in seen.items():
+            counts = entry["objects"]
+            if len(counts) != len(result["lanes"]) or min(counts, default=0) < 1 or len(set(counts)) != 1:
+                problems.append(f"{entry['place']} matched {counts} objects in the {len(result['lanes'])} lane "
+                                f"instances")
+            source = expected.get(key)
+            if source is None:
+                continue
+            if source["name"] != "set_disable_timing":
+                try:
+                    launch = lane_launch(constraints, source)
+                except Unparsed as error:
+                    problems.append(f"{source['place']}: {error}")
+                    launch = None
+                other = sorted(set(entry["launch_clocks"]) - launch) if launch is not None else []
+                if other:
+                    problems.append(f"{entry['place']} starts at pins launched by {' '.join(other)}, and the lane's "
+                                    f"input delays there are on {' '.join(sorted(launch)) or 'no clock'}")
+            row = lane_rows.setdefault(key, {"source": source, "entry": entry, "sessions": []})
+            row["sessions"].append(f"{mode} {corner}")
+        verdict(not problems, label, f"{len(applied)} applied", f"as {lane_label}", "; ".join(problems))
 
     # divided clocks at the divider buffers, in the constraints and as the sessions found them
     functional = next((result["inputs"]["constraints"]["path"] for (mode, _), result in results.items()
@@ -801,8 +958,8 @@ def main():
                     "" if not missing else f"no labelled assertion in {folders} names {' '.join(missing)}")
 
     write_targets(out / "clock_targets.txt", results, targets)
-    write_crossings(out / "crossings.rst", results, rows, exception_rows, multicycles, clock_lines, constraints,
-                    unsettled)
+    write_crossings(out / "crossings.rst", results, rows, sessions, exception_rows, multicycles, lane_rows, clock_lines,
+                    constraints, unsettled)
 
     checked = sum(1 for line in lines if not line.startswith("INFO"))
     if failures:
@@ -845,6 +1002,10 @@ def write_targets(path, results, targets):
     path.write_text("\n".join(text) + "\n")
 
 
+def endpoints_text(count):
+    return f"{count} endpoint" if count == 1 else f"{count} endpoints"
+
+
 def slack_text(path):
     if path is None:
         return "not measured"
@@ -865,7 +1026,8 @@ def paragraph(text):
     return [text, ""]
 
 
-def write_crossings(report, results, rows, exception_rows, multicycles, clock_lines, constraints, unsettled):
+def write_crossings(report, results, rows, sessions, exception_rows, multicycles, lane_rows, clock_lines, constraints,
+                    unsettled):
     text = ["Clock crossings", "===============", ""]
 
     # clocks
@@ -913,15 +1075,16 @@ def write_crossings(report, results, rows, exception_rows, multicycles, clock_li
             f"The figures come from flat timing at commit {commit}, {state}. Each session loads one mode and "
             "one corner: the top and lane netlists, the parasitics of both levels (the lane's in every lane "
             "instance), the kit's NLDM Liberty of the corner, the RAMs' typical Liberty, and the top's "
-            "constraints of the mode.")
+            "constraints of the mode, with the lane's exceptions of the mode in every lane instance (listed under "
+            "Lane exceptions).")
         body = []
         for name, title in INPUTS.items():
-            if name == "constraints":
+            if name in CONSTRAINT_INPUTS:
                 for mode in ("func", "shift"):
                     session = results.get((mode, "SS")) or results.get((mode, "FF"))
                     if session:
                         entry = session["inputs"][name]
-                        body.append([f"{mode} constraints", f"``{entry['path']}``", entry["sha256"][:12]])
+                        body.append([f"{mode} {title}", f"``{entry['path']}``", entry["sha256"][:12]])
                 continue
             entry = result["inputs"][name]
             body.append([title, f"``{entry['path']}``", entry["sha256"][:12]])
@@ -965,6 +1128,48 @@ def write_crossings(report, results, rows, exception_rows, multicycles, clock_li
     text += table("Worst path of each figure", ["crossing", "check", "corner", "slack (ps)", "startpoint",
                                                 "endpoint"], body)
 
+    # worst slack of every session
+    text += ["Worst slack of each session", "---------------------------", ""]
+    judged = [(mode, corner, check) for mode, corner in SESSIONS for check in ("setup", "hold")]
+    unmeasured = [key for key in judged if key not in sessions or sessions[key][0] == "no paths"]
+    below = [key for key in judged if key not in unmeasured and sessions[key][0] < 0]
+    if unmeasured:
+        text += paragraph(f"{len(unmeasured)} of the {len(judged)} worst slacks were not measured ("
+                          + ", ".join(f"{mode} {check} at {corner}" for mode, corner, check in unmeasured) + ").")
+    if not below and not unmeasured:
+        text += paragraph("The worst setup and hold slack of every session, over all paths of the flat design, is "
+                          "non-negative, so no endpoint is below 0 ps.")
+    elif below:
+        listed = "; ".join(f"{mode} {check} at {corner}, {sessions[mode, corner, check][0]:.1f} ps over "
+                           f"{endpoints_text(sessions[mode, corner, check][1])}" for mode, corner, check in below)
+        verb = "is" if len(below) == 1 else "are"
+        text += paragraph(f"{len(below)} of the {len(judged)} worst slacks {verb} negative: {listed}.")
+    body = []
+    for mode, corner in SESSIONS:
+        cells = [mode, corner]
+        for check in ("setup", "hold"):
+            figures = sessions.get((mode, corner, check))
+            if figures is None:
+                cells += ["not measured", ""]
+            else:
+                worst, count, _ = figures
+                cells += [worst if worst == "no paths" else f"{worst:.1f}", str(count)]
+        body.append(cells)
+    text += table("Worst slack of each session (ps)",
+                  ["mode", "corner", "setup", "setup endpoints below 0", "hold", "hold endpoints below 0"], body)
+    body = []
+    for mode, corner, check in judged:
+        figures = sessions.get((mode, corner, check))
+        for endpoint in figures[2] if figures else []:
+            body.append([mode, corner, check, f"{endpoint['slack']:.1f}",
+                         f"{endpoint['launch']} to {endpoint['capture']}", f"``{endpoint['start']}``",
+                         f"``{endpoint['end']}``"])
+    if body:
+        text += paragraph(f"Every endpoint below 0 ps is listed, worst first, up to {LISTED} for each check of a "
+                          "session.")
+        text += table("Endpoints below 0 ps", ["mode", "corner", "check", "slack (ps)", "clocks", "startpoint",
+                                                "endpoint"], body)
+
     # multicycle paths
     text += ["Multicycle paths", "----------------", ""]
     if multicycles:
@@ -972,11 +1177,13 @@ def write_crossings(report, results, rows, exception_rows, multicycles, clock_li
                           "states its reason, and with the assertions that hold its protocol whenever the "
                           "testbench runs the RTL.")
         timed = {pathlib.Path(session["inputs"]["constraints"]["path"]).name for session in results.values()}
+        applied = {row["source"]["place"] for row in lane_rows.values() if row["source"]}
         elsewhere = [row["places"][0].split(":")[0] for row in multicycles
-                     if pathlib.Path(row["places"][0].split(":")[0]).name not in timed]
+                     if pathlib.Path(row["places"][0].split(":")[0]).name not in timed
+                     and not all(place in applied for place in row["places"])]
         if elsewhere:
-            text += paragraph(f"The flat sessions do not read {', '.join(sorted(set(elsewhere)))}, so the paths "
-                              "that these multicycle paths cover are timed there as single-cycle paths, which is "
+            text += paragraph(f"The flat sessions apply no multicycle path of {', '.join(sorted(set(elsewhere)))}, "
+                              "so the paths that they cover are timed there as single-cycle paths, which is "
                               "stricter.")
         body = []
         for row in multicycles:
@@ -987,6 +1194,29 @@ def write_crossings(report, results, rows, exception_rows, multicycles, clock_li
         text += table("", ["constraint", "clocks", "multipliers", "reason", "assertions"], body)
     else:
         text += paragraph("The constraints hold no multicycle path.")
+
+    # lane exceptions
+    text += ["Lane exceptions", "---------------", ""]
+    if lane_rows:
+        text += paragraph(
+            "Each session applies the exceptions of the lane's constraints of its mode in every lane instance, one "
+            "command per instance, as the lane's own file gives them when the session runs. An exception on lane "
+            "ports covers the paths through those pins of the instance, which are exactly the paths that the lane "
+            "alone starts or ends at the ports. The clocks column gives the clocks that launch the paths through "
+            "the pins that an exception starts at, which must be those of the lane's input delays there.")
+        body = []
+        for row in sorted(lane_rows.values(), key=lambda row: (row["entry"]["place"].rsplit(":", 1)[0],
+                                                               int(row["entry"]["place"].rsplit(":", 1)[1]))):
+            entry = row["entry"]
+            source = row["source"] or {}
+            counts = [int(count) for count in entry["objects"]]
+            objects = (f"{counts[0]} in each of {len(counts)} lanes" if counts and len(set(counts)) == 1
+                       else " ".join(str(count) for count in counts))
+            body.append([entry["place"], f"``{' '.join(entry['command'].split())}``", ", ".join(row["sessions"]),
+                         objects, " ".join(entry["launch_clocks"]) or "none", source.get("reason") or "none given"])
+        text += table("", ["constraint", "command", "sessions", "objects", "clocks", "reason"], body)
+    else:
+        text += paragraph("The lane's constraints hold no exception that the sessions apply.")
 
     # other exceptions
     if exception_rows:
@@ -1001,14 +1231,12 @@ def write_crossings(report, results, rows, exception_rows, multicycles, clock_li
     for mode, corner in SESSIONS:
         session = results.get((mode, corner))
         if session is None:
-            body.append([mode, corner, "not measured", "", "", ""])
+            body.append([mode, corner, "not measured", ""])
             continue
         runtime = session.get("runtime_s", {})
         runtime = runtime.get("total", "") if isinstance(runtime, dict) else ""
-        body.append([mode, corner, session["worst_slack"]["setup"], session["worst_slack"]["hold"],
-                     session.get("cells", ""), runtime])
-    text += table("Worst slack of each session (ps)", ["mode", "corner", "setup", "hold", "cells", "run time (s)"],
-                  body)
+        body.append([mode, corner, session.get("cells", ""), runtime])
+    text += table("Size and run time of each session", ["mode", "corner", "cells", "run time (s)"], body)
     report.write_text("\n".join(text).rstrip() + "\n")
 
 

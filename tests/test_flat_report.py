@@ -22,7 +22,11 @@ def test_good_inputs_pass(tmp_path):
     result, failures = run("good", "sdc_reasoned", tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     assert not failures
-    assert "flat timing: PASS" in result.stdout
+    assert "flat timing: PASS, 69 figures" in result.stdout
+    for session in ("func SS", "func FF", "shift SS", "shift FF"):
+        assert f"PASS  worst setup {session} " in result.stdout
+        assert f"PASS  worst hold {session} " in result.stdout
+        assert f"PASS  lane exceptions {session} " in result.stdout
     crossings = (tmp_path / "crossings.rst").read_text()
     assert "   * - clk_q to clk_h" in crossings
     assert "Every one of the 24 slacks is non-negative." in crossings
@@ -39,6 +43,30 @@ def test_good_inputs_pass(tmp_path):
     assert crossings.count("``u_clocks/rst_f$_SDFFE_PP1P_/QN``") == 4
     targets = (tmp_path / "clock_targets.txt").read_text()
     assert "PASS  insertion clk_q lane flops SS" in targets
+    # session slacks and the lane's exceptions with their reasons
+    assert "no endpoint is below 0 ps" in crossings
+    assert "Endpoints below 0 ps" not in crossings
+    assert "   * - sdc/lane_func.sdc:16\n     - ``set_multicycle_path -setup 2 -from $top_buses``\n" in crossings
+    assert "     - 108 in each of 8 lanes\n     - clk_q\n     - Each bus is held for two clk_q cycles" in crossings
+    assert ("     - shift SS, shift FF\n     - 2136 in each of 8 lanes\n     - none\n"
+            "     - With scan_en at 1") in crossings
+    assert "timed there as single-cycle paths" not in crossings
+
+
+def test_negative_worst_slack_is_listed(tmp_path):
+    result, failures = run("negative_worst", "sdc_reasoned", tmp_path)
+    assert result.returncode == 1
+    assert len(failures) == 2, result.stdout
+    assert any("worst setup func SS" in line and "-74.9 ps" in line and "3 endpoints below 0 ps" in line
+               for line in failures)
+    assert any("worst hold func FF" in line and "-8.0 ps" in line for line in failures)
+    crossings = (tmp_path / "crossings.rst").read_text()
+    assert ("2 of the 8 worst slacks are negative: func setup at SS, -74.9 ps over 3 endpoints; "
+            "func hold at FF, -8.0 ps over 1 endpoint.") in crossings
+    assert ("   * - func\n     - SS\n     - setup\n     - -61.3\n     - clk_q to clk_q\n"
+            "     - ``u_taps/u_bus/bus[12]$_DFFE_PP_/QN``\n"
+            "     - ``u_lane4/u_regs/tap0_shadow[12]$_SDFFE_PN0P_/D``") in crossings
+    assert "     - ``u_lane3/u_loader/cal_word[3]$_SDFFE_PN0P_/D``" in crossings
 
 
 def test_negative_slack_is_listed(tmp_path):
@@ -64,6 +92,16 @@ def test_negative_slack_is_listed(tmp_path):
     ("good", "sdc_unclassified", "testbench", "a false path with -through names no clock pair"),
     ("good", "sdc_in_block", "testbench", "holds a timing exception inside a block"),
     ("good", "sdc_reasoned", "testbench_partial", "no labelled assertion in"),
+    ("negative_worst", "sdc_reasoned", "testbench", "worst hold func FF                            -8.0 ps  >= 0 ps"),
+    ("endpoints_missing", "sdc_reasoned", "testbench", "worst setup func SS                           no list"),
+    ("endpoints_unparsable", "sdc_reasoned", "testbench", "endpoints[0].slack is not a number"),
+    ("endpoints_short", "sdc_reasoned", "testbench", "violations.hold lists 1 of 3 endpoints"),
+    ("endpoints_uncounted", "sdc_reasoned", "testbench", "violations.setup does not start at the worst slack"),
+    ("lane_exception_missing", "sdc_reasoned", "testbench", "not applied: sdc_reasoned/lane_func.sdc:17"),
+    ("lane_exception_launch", "sdc_reasoned", "testbench", "starts at pins launched by hclk"),
+    ("lane_exception_unmatched", "sdc_reasoned", "testbench", "matched [108, 108, 108, 0, 108"),
+    ("lane_exception_absent", "sdc_reasoned", "testbench", "lane exceptions shift FF                      no list"),
+    ("good", "sdc_unreasoned", "testbench", "not applied: sdc_unreasoned/lane_func.sdc:20"),
 ])
 def test_bad_input_fails(tmp_path, case, sdc, testbench, words):
     result, failures = run(case, sdc, tmp_path, testbench)

@@ -20,7 +20,7 @@ foreach line [split [exec -ignorestderr git status --porcelain] "\n"] {
 set sdc_file sdc/stacker_${mode}.sdc
 set inputs [dict create]
 foreach {name path} [list top_netlist $::env(TOP_V) lane_netlist $::env(LANE_V) top_spef $::env(TOP_SPEF) \
-                       lane_spef $::env(LANE_SPEF) constraints $sdc_file] {
+                       lane_spef $::env(LANE_SPEF) constraints $sdc_file lane_constraints sdc/lane_${mode}.sdc] {
   dict set inputs $name [dict create path $path size [file size $path] \
     sha256 [lindex [exec sha256sum $path] 0]]
 }
@@ -41,12 +41,70 @@ proc clock_exists {name} {
   return [llength [get_clocks -quiet $name]]
 }
 
-# overall
+# overall, with every violating endpoint
+# worst_slack_cmd gives seconds, and 1e30 when no path is constrained.
+set listed 50
 set worst [dict create]
+set violations [dict create]
 foreach {check delay} {setup max hold min} {
   set slack [sta::worst_slack_cmd $delay]
-  dict set worst $check [expr {abs($slack) > 1e-3 ? "no paths" : [picoseconds $slack]}]
+  dict set worst $check [expr {$slack >= 1e29 ? "no paths" : [picoseconds $slack]}]
+  set ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 \
+              -sort_by_slack]
+  set ends [lmap end $ends {expr {[$end slack] < 0 ? $end : [continue]}}]
+  set endpoints {}
+  foreach end [lrange $ends 0 [expr {$listed - 1}]] {
+    set path [$end path]
+    set launch [expr {[regexp {^\S+ \S+ [v^]\S+ (\S+) [v^]} [$path tag] -> clock] ? $clock : "none"}]
+    set capture [expr {[$end target_clk] eq "NULL" ? "none" : [get_name [$end target_clk]]}]
+    lappend endpoints [dict create start [get_full_name [[$path start_path] pin]] end [get_full_name [$end pin]] \
+      slack [picoseconds [$end slack]] launch $launch capture $capture]
+  }
+  dict set violations $check [dict create count [llength $ends] endpoints $endpoints]
 }
+
+# lane exceptions, with the clocks that launch the paths of those that start at lane ports
+# The clocks are read from the arrivals at the leaf drivers of the instance pins. A search with
+# -from a clock and -through a hierarchical pin can't be used, because in sta 3.1.0 it finds no
+# path once the design has been timed.
+proc launch_clocks {pins} {
+  set clocks {}
+  foreach pin $pins {
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set driver [$connected next]
+      if {![$driver is_leaf] && ![$driver is_top_level_port]} continue
+      if {![$driver is_driver]} continue
+      foreach vertex [$driver vertices] {
+        foreach edge {rise fall} {
+          set paths [$vertex path_iterator $edge max]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ [v^]\S+ (\S+) [v^]} [$path tag] -> clock] && [llength [get_clocks -quiet $clock]]} {
+              dict set clocks $clock 1
+            }
+          }
+          $paths finish
+        }
+      }
+    }
+    $connected finish
+  }
+  return [lsort [dict keys $clocks]]
+}
+
+set launchers [dict create]
+set applied {}
+foreach exception $lane_exceptions {
+  set starts [dict get $exception starts]
+  set key [lsort [lmap pin $starts {get_full_name $pin}]]
+  if {![dict exists $launchers $key]} {
+    dict set launchers $key [launch_clocks $starts]
+  }
+  dict set exception launch_clocks [dict get $launchers $key]
+  lappend applied $exception
+}
+set searched [clock seconds]
 
 # crossings
 # Only register and macro paths count, so ports timed against a clock and max-delay exceptions
@@ -237,8 +295,26 @@ dict for {clock regions} $latency {
   }
 }
 
+set violation_members {}
+dict for {check figures} $violations {
+  set endpoint_members [lmap endpoint [dict get $figures endpoints] {
+    json::write object start [json::write string [dict get $endpoint start]] \
+      end [json::write string [dict get $endpoint end]] slack [dict get $endpoint slack] \
+      launch [json::write string [dict get $endpoint launch]] capture [json::write string [dict get $endpoint capture]]
+  }]
+  lappend violation_members $check [json::write object count [dict get $figures count] \
+    endpoints [json::write array {*}$endpoint_members]]
+}
+set exception_members [lmap exception $applied {
+  json::write object place [json::write string [dict get $exception place]] \
+    command [json::write string [dict get $exception command]] \
+    objects [json::write array {*}[dict get $exception objects]] \
+    launch_clocks [json_strings [dict get $exception launch_clocks]]
+}]
+
 set runtime [dict create load [expr {$loaded - $started}] constraints [expr {$constrained - $loaded}] \
-  crossings [expr {$crossed - $constrained}] latency [expr {$measured - $crossed}] total [expr {$measured - $started}]]
+  endpoints [expr {$searched - $constrained}] crossings [expr {$crossed - $searched}] \
+  latency [expr {$measured - $crossed}] total [expr {$measured - $started}]]
 set document [json::write object \
   mode [json::write string $mode] \
   corner [json::write string $corner] \
@@ -254,6 +330,8 @@ set document [json::write object \
   unclocked_examples [json_strings $unclocked_names] \
   clocks [json::write object {*}$clock_members] \
   worst_slack [json_figures $worst] \
+  violations [json::write object {*}$violation_members] \
+  lane_exceptions [json::write array {*}$exception_members] \
   crossings [json::write object {*}$crossing_members] \
   latency [json::write object {*}$latency_members] \
   runtime_s [json_figures $runtime]]
