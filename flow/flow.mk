@@ -258,9 +258,19 @@ lane-eco-round: build/lane/5_eco_round.odb
 build/stacker/eco_round.stamp: flow/scripts/eco_round.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl flow/scripts/routing_layers.tcl flow/scripts/extract.tcl \
   flow/scripts/libraries.tcl sdc/stacker_func.sdc sdc/stacker_shift.sdc FORCE
 	$(stamp)
-build/stacker/5_eco.spef: build/stacker/5_eco.odb flow/scripts/extract.tcl
-	INPUT=build/stacker/5_eco.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_extract)
-build/stacker/5_eco_round.odb: build/stacker/5_eco.odb build/stacker/5_eco.spef build/stacker/eco_round.stamp
+# The top's first round is followed by a reroute of the nets that it left shorted into a lane.
+build/stacker/eco_shorts.stamp: flow/scripts/eco_lane_shorts.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl \
+  flow/scripts/routing_layers.tcl FORCE
+	$(stamp)
+build/stacker/5_eco_shorts.odb: build/stacker/5_eco.odb build/stacker/eco_shorts.stamp
+	INPUT=build/stacker/5_eco.odb REPORT=build/stacker/5_eco_drc.rpt OUTPUT=$@ \
+	  $(call openroad_routed,stacker,eco_lane_shorts,5_eco_shorts,$@)
+stacker-eco-shorts: build/stacker/5_eco_shorts.odb
+.PHONY: stacker-eco-shorts
+
+build/stacker/5_eco.spef: build/stacker/5_eco_shorts.odb flow/scripts/extract.tcl
+	INPUT=build/stacker/5_eco_shorts.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_extract)
+build/stacker/5_eco_round.odb: build/stacker/5_eco_shorts.odb build/stacker/5_eco.spef build/stacker/eco_round.stamp
 	MODE=func $(call openroad,stacker,eco_round,5_eco_round_func)
 	MODE=shift $(call openroad_routed,stacker,eco_round,5_eco_round,build/stacker/5_eco_round.odb)
 stacker-eco-round: build/stacker/5_eco_round.odb
@@ -274,6 +284,7 @@ build/stacker/5_eco_vt.odb: build/stacker/5_eco_round.odb build/stacker/5_eco_ro
 	$(call openroad,stacker,eco_vt,5_eco_vt)
 stacker-eco-vt: build/stacker/5_eco_vt.odb
 .PHONY: stacker-eco-vt
+
 
 # top views, one session a corner
 build/stacker/abstract.stamp: flow/scripts/abstract.tcl flow/scripts/libraries.tcl sdc/stacker_func.sdc FORCE

@@ -7,7 +7,7 @@
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corners {SS FF}
-read_db [expr {$mode eq "func" ? "build/$level/5_eco.odb" : "build/$level/5_eco_round_func.odb"}]
+read_db [expr {$mode eq "func" ? "build/$level/5_eco_shorts.odb" : "build/$level/5_eco_round_func.odb"}]
 source flow/scripts/libraries.tcl
 set ::clock_tree_built 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
