@@ -3,12 +3,12 @@ Integration notes
 
 The stacker is a hard block of the radio SoC, which carries eight of them, one per fiber. It takes eight antenna streams and their loop-back monitor streams on clk_q, drives one 4.5 GS/s DAC with four 12-bit samples per clk_f cycle, and is configured over AHB-Lite. Its eight ``lane`` partitions are hardened once and placed eight times inside the top, so the SoC top owner integrates the ``stacker`` views only. The ``lane`` views are delivered because the stacker's GDS, netlist and SPEF refer to them.
 
-These notes give what the block expects from the SoC and what was measured on its layout. Both levels give SIGNOFF PASS in the release run (README), and the targets that the project's own checks miss stand in ``signoff/pending``.
+These notes give what the block expects from the SoC and what was measured on its layout. Both levels give SIGNOFF PASS in the 1.0 release run (README), and what the sign-off and the project's own checks miss stands in ``signoff/pending``.
 
 Runs
 ----
 
-Every figure below names the run that it comes from. The release layout is that of the release run at commit a449733, one ``make signoff`` from a clean checkout that gave SIGNOFF PASS on the lane (26 checks) and on the top (runs/signoff-stacker.rst), and whose flat timing passed all 59 of its figures (``runs/crossings.rst``). Its top differs from the earlier release run at commit f93d5d6 only in the second ECO round and the step after it: the clk_h and clk_q trunk routed again on M6 and M7, delay buffers on the two u_clocks clk_f leaves and the two clk_f reset registers, and 34 cells of late setup paths swapped to SLVT. No pin moved. The pin tables, the port slacks, the scan chains, the power and IR-drop figures and the hand-off sizes below are those of the run at commit f93d5d6, and the clock insertion table is from the third pass (commit f03b467), as each caption says; they were not taken again on the release layout. Its signal pins stand where they stood in the first routed pass (commit b264bde). Only the supply straps have grown, from 229.8 um to 234.1 um, because the core now reaches 16 rows higher to hold the stream input buffers between the lanes and the north edge, under their pins.
+Every figure below names the run that it comes from. The release layout is that of the release run at commit a449733, one ``make signoff`` from a clean checkout that gave SIGNOFF PASS on the lane (26 checks) and on the top (runs/signoff-stacker.rst), and whose flat timing passed the 59 figures that the check judged then (``runs/crossings.rst``). That check did not judge each session's worst slack, which read -74.9 ps of func setup at SS and -8.0 ps of func hold at FF without the lane's own exceptions, and its failing paths were not named, so the release layout is not shown to meet flat timing. The 1.1 release run (commit 0b8667e, ``runs/release-1.1.rst``) gives SIGNOFF PASS on the lane but fails the top's slack and electrical checks, with flat timing at -61.1 ps of func setup at SS and -40.9 ps of func hold at FF, so its layout is not handed off and the figures below stay those of release 1.0. Its top differs from the earlier release run at commit f93d5d6 only in the second ECO round and the step after it: the clk_h and clk_q trunk routed again on M6 and M7, delay buffers on the two u_clocks clk_f leaves and the two clk_f reset registers, and 34 cells of late setup paths swapped to SLVT. No pin moved. The pin tables, the port slacks, the scan chains, the power and IR-drop figures and the hand-off sizes below are those of the run at commit f93d5d6, and the clock insertion table is from the third pass (commit f03b467), as each caption says; they were not taken again on the release layout. Its signal pins stand where they stood in the first routed pass (commit b264bde). Only the supply straps have grown, from 229.8 um to 234.1 um, because the core now reaches 16 rows higher to hold the stream input buffers between the lanes and the north edge, under their pins.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Every figure below names the run that it comes from. The release layout is that 
      - where its figures come from
    * - release run (commit a449733)
      - both levels from a clean checkout through ``make signoff``, with the routed trunk and the threshold-voltage step; SIGNOFF PASS on both
-     - ``runs/signoff.csv``, ``runs/crossings.rst`` (flat timing, all 59 figures pass)
+     - ``runs/signoff.csv``, ``runs/crossings.rst`` (flat timing: 59 figures pass, worst slack of each session not judged)
    * - earlier release run (commit f93d5d6)
      - both levels from a clean checkout through ``make signoff``; SIGNOFF PASS on both; the same lane and pins
      - ``build/signoff/*/report.json`` and the sign-off timing, ``build/stacker/6_final.def``, ``make scan-shift``, ``make handoff``
@@ -580,6 +580,15 @@ What was run
    * - clock phase after reset on the final netlists (``make clock-phase-netlist``)
      - clk_h and clk_q rise in every lane on the clk_f edge of ``dac_frame``, 6,689 clk_f edges and 1,645 frames, 0 errors
      - top, third pass (commit 6d22925)
+   * - ``signoff run`` on the lane, and with ``--release``
+     - SIGNOFF PASS, 26 checks, and 27 with ``--release`` (runs/release-1.1.rst)
+     - 1.1 release run (commit 0b8667e)
+   * - ``signoff run`` on the top
+     - SIGNOFF FAIL on slack (setup -61.1 ps at SS at ``u_clocks/rst_f``, hold -40.9 ps at FF on hclk registers) and electrical (hclk clock pin slew 487.6 ps at FF) (runs/release-1.1.rst)
+     - 1.1 release run (commit 0b8667e)
+   * - flat timing of both levels (``make flat-timing``) with the lane's exceptions and the worst slack of each session judged
+     - func setup -61.1 ps at SS and func hold -40.9 ps at FF, on the same paths as the top's sign-off; clk_f to clk_q setup at SS -44.9 ps, the other 23 crossing figures non-negative (runs/release-1.1.rst)
+     - 1.1 release run (commit 0b8667e)
 
 The following were not run:
 

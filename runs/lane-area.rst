@@ -67,7 +67,7 @@ The lane was rebuilt from its placed database of the 1.0 release run with ``make
      - 202,894
    * - flat crossing hold at FF, clk_h to clk_q / clk_q to clk_h (ps)
      - +35.3 / +34.9
-     - not timed yet
+     - +30.2 / +19.3 (1.1 release run, commit 0b8667e, inside lanes 3 and 4)
 
 Attempts that failed
 --------------------

@@ -336,3 +336,25 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
      - 0
      - 
      - lane-area.rst
+   * - 1.1 release run, lane
+     - lane
+     - 547be99 (lane inputs as at 0b8667e)
+     - signoff run, SIGNOFF PASS, 26 checks; ``--release`` PASS, 27 checks; the same figures as the recovered lane
+     - +271
+     - 0
+     - +9.0
+     -
+     - 0
+     - 4,947
+     - release-1.1.rst
+   * - 1.1 release run, top
+     - stacker
+     - 0b8667e
+     - signoff run, FAIL on slack and electrical; 20 shorts into u_lane3 after routing, cleared by the new lane-shorts stage
+     - -61
+     -
+     - -40.9
+     - 2,842
+     - 0
+     -
+     - release-1.1.rst

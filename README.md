@@ -4,9 +4,9 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker](runs/stacker-final.png)
 
-Release 1.0 is commit 37d5643, with the figures of its release run, one `make signoff` from a clean checkout that ended at commit a449733: both levels give SIGNOFF PASS (`lane` with 26 checks, `stacker` with 28), flat timing passes all 59 of its figures, and the four-state simulation, the scan shift through all 18 chains and the clock-phase simulation pass on the final netlists (`runs/signoff-stacker.rst`). It missed one target of its own, the lane's utilisation (58.64% against 58%). The clone of that run was brought from commit 7767ab5 to a449733 while the run went on, and the top's second ECO round was kept from the pass at commit 82a54a2; the record says so in full.
+Release 1.0 is commit 37d5643, with the figures of its release run, one `make signoff` from a clean checkout that ended at commit a449733: both levels give SIGNOFF PASS (`lane` with 26 checks, `stacker` with 28), and the four-state simulation, the scan shift through all 18 chains and the clock-phase simulation pass on the final netlists (`runs/signoff-stacker.rst`). Its flat timing passed the 59 figures that the check judged then (crossings, insertion, skew, parasitics and clock definitions), but the check did not judge each session's worst slack, which read -74.9 ps of func setup at SS and -8.0 ps of func hold at FF without the lane's own exceptions. Those paths were not named, so release 1.0 is not shown to meet flat timing. It missed one target of its own, the lane's utilisation (58.64% against 58%). The clone of that run was brought from commit 7767ab5 to a449733 while the run went on, and the top's second ECO round was kept from the pass at commit 82a54a2; the record says so in full.
 
-The work since (commits f8a9141 and 62566d6) recovers the lane's area and makes the top's second ECO round find its objects by query (`runs/lane-area.rst`). The lane keeps its crossing margin on the clk_h/clk_q crossings alone, repairs the rest of its hold to 5 ps with a second round on a full extraction, and gives logic gates with 700 ps of setup at SS the next smaller cell after its clock tree. Rebuilt from the 1.0 placement, it stands at 4,946.5 um2 of cells, 56.77% of its core with its taps, and gives SIGNOFF PASS with 26 checks. The top has not yet been signed off on the recovered lane: its rebuild stopped in the first ECO round, whose detailed routing stopped once on a pin without access point (DRT-1231) and, tried again, did not converge. Its rows below are those of release 1.0. Release 1.1 is made by one uninterrupted `make signoff` from a clean checkout of its commit, `signoff run --release` on both levels and `make handoff` on that layout; that run has not been made, so 1.1 is not yet released, and each figure below names the run that made it. The top's global route still leaves about 2,100 overflow to the detailed router, which ends with no violation (`runs/stacker-route.rst`). The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
+The work since recovers the lane's area (`runs/lane-area.rst`: 4,946.5 um2 of cells, 56.77% of its core with its taps), gives each bridge request a sequence bit so that a read in the first hclk cycle after a minimum `hresetn` returns its own data (`runs/post-freeze-rtl.rst`), and makes flat timing apply the lane's own exceptions and judge each session's worst setup and hold. Its release run, from a clean checkout at commit 0b8667e (`runs/release-1.1.rst`), gives SIGNOFF PASS on the lane (26 checks, and 27 with `--release`) but not on the top, which fails slack (setup -61.1 ps at SS on the paths from the clk_f reset register `u_clocks/rst_f`, hold -40.9 ps at FF on hclk registers) and electrical (clock pin slew up to 487.6 ps at FF on hclk registers whose leaf buffers stand 190 um away). Flat timing of that layout reads -61.1 ps of func setup at SS and -40.9 ps of func hold at FF, on the same paths. These stand in `signoff/pending`, so release 1.1 is not made and the design is not signed off at that commit. The top's rows below are those of release 1.0, and each figure names the run that made it. The top's global route leaves 2,000 to 2,900 overflow to the detailed router, and nets that it sends through a lane are routed again on their own (`runs/release-1.1.rst`). The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
 
 ## Targets and results
 
@@ -14,22 +14,23 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS, 26 checks, after the area recovery (commit f8a9141, rebuilt from the 1.0 placement); PASS, 26 checks, in the 1.0 release run (commit a449733) | `runs/lane-area.rst`, `runs/signoff-lane.rst` |
+| lane sign-off | SIGNOFF PASS | PASS, 26 checks (27 with `--release`), in the 1.1 release run (commit 0b8667e), the same layout as after the area recovery (commit f8a9141); PASS, 26 checks, in the 1.0 release run (commit a449733) | `runs/lane-area.rst`, `runs/signoff-lane.rst` |
 | DAC samples per clk_f cycle | 4 | 4 | bench `workload` |
 | stall cycles | 0 | 0 | bench `workload` |
 | fronthaul latency | at most 16 clk_q | 12 clk_q | bench `workload`, `make check-targets` |
 | mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 (stacker), 28 of 30 / 17 of 20 (lane), third-pass sign-off runs | `signoff run`, `runs/signoff-*.rst` |
 | RTL coverage, lines / branches | 90% / 90% | 99.1% / 98.1% (stacker), 99.2% / 97.8% (lane) | `signoff run --only coverage`, in CI |
-| reset statements with a run | every line | 18 of 18, 20 runs pass | `make reset-bench`, in CI |
+| flat timing, worst slack of each session | 0 ps | func setup -61.1 ps at SS, func hold -40.9 ps at FF in the 1.1 release run (commit 0b8667e); -74.9 / -8.0 ps in release 1.0, not judged then | `make flat-timing`, `runs/release-1.1.rst` |
+| reset statements with a run | every line | 19 of 19, 22 runs pass | `make reset-bench`, in CI |
 | lane setup / hold, func, worst corner | 0 ps | +334.2 ps (SS) / +9.0 ps (FF) | `runs/lane-area.rst`, commit f8a9141 |
 | lane setup / hold, shift, worst corner | 0 ps | +271.1 ps (SS) / +9.0 ps (FF) | `runs/lane-area.rst`, commit f8a9141 |
 | lane utilisation | 58% | 56.77% with taps (4,946.5 um2 of cells and 56.3 um2 of taps on 8,812.4 um2); 58.64% in release 1.0 | `flow/scripts/target_figures.py` on the lane of commit f8a9141 (`runs/lane-area.rst`); `make check-targets` on release 1.0 |
 | channels between lanes | at most 12 um | 10.37 um, no cells | `make check-targets`, commit a449733 |
 | die outline | 9,056 / 119,736 um2 | 51.84 x 174.69 um / 497.72 x 240.57 um (2.07:1) | floorplans, `goals` check |
 | synthesised top cells | at most 201,000 (1.5 x 134,000) | 74,382 | `build/stacker/1_synth_cells.txt` |
-| top sign-off | SIGNOFF PASS | PASS, 28 checks, in the release run (commit a449733); `--release` PASS, 29 checks, on the layout of commit f93d5d6 | `runs/signoff-stacker.rst` |
-| top setup / hold, worst over modes and corners | 0 ps | +33.4 ps / +2.0 ps (sign-off figures `setup_slack_ns`, `hold_slack_ns`) | `runs/signoff.csv`, commit a449733 |
-| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | all 24 non-negative, lowest clk_q to clk_h hold at FF, +34.9 ps | `runs/crossings.rst`, commit a449733 |
+| top sign-off | SIGNOFF PASS | FAIL in the 1.1 release run (commit 0b8667e): slack and electrical; PASS, 28 checks, in the 1.0 release run (commit a449733); `--release` PASS, 29 checks, on the layout of commit f93d5d6 | `runs/release-1.1.rst`, `runs/signoff-stacker.rst` |
+| top setup / hold, worst over modes and corners | 0 ps | -61.1 ps / -40.9 ps in the 1.1 release run (commit 0b8667e); +33.4 ps / +2.0 ps in release 1.0 (sign-off figures `setup_slack_ns`, `hold_slack_ns`) | `runs/release-1.1.rst`, `runs/signoff.csv` (commit a449733) |
+| crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | release 1.0: all 24 non-negative, lowest clk_q to clk_h hold at FF, +34.9 ps; 1.1 release run: see `runs/release-1.1.rst` | `runs/crossings.rst`, commit a449733 |
 | insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 190.5 / 400.8 / 415.1 ps (means 168.9 / 380.2 / 380.7) | `make flat-timing`, commit a449733 |
 | insertion at lane flops, clk_h / clk_q, SS | 700 ps | 484.1 / 572.3 ps | `make flat-timing`, commit a449733 |
 | skew at top flops, clk_f / clk_h / clk_q, SS (FF) | 80 ps | 66.3 (78.1) / 58.4 (47.1) / 56.4 (36.5) ps; clk_f without its dividers and its 50 DAC port registers | `make flat-timing`, commit a449733 |
@@ -63,6 +64,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the clock-phase and four-state simulations, the reset testbench with its checker faults (`make reset-bench reset-faults`), the proof that a scan flop ignores D while SE is 1 with its bad inputs (`make formal-scan-select formal-scan-select-cases`), the tests of the project's own checks on their good and bad inputs, the lane's flow through global placement with the floorplan check, and `signoff run --early` on the placed lane and on the synthesised top.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree with the lane's smaller cells, routing, the ECO stage with a second round on both levels and a threshold-voltage step on the top, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built, and the third pass needed none (all 24 crossings non-negative).
+`make signoff` rebuilds both levels from a clean checkout to GDS (synthesis, floorplan, power grid, scan, placement, clock tree with the lane's smaller cells, routing, the ECO stage with a second round on both levels, a reroute of nets left shorted into a lane and a threshold-voltage step on the top, fill and GDS), runs `signoff run` on the lane and on the top, and then the project's own checks (`make own-checks`): flat timing across the hierarchy with the crossing report (`make flat-timing`), which applies the lane's own exceptions through the pins of every lane and judges the worst setup and hold of each session as well as the crossings, insertion and skew, the insertion, skew, utilisation, channel, SLVT, latency and IR-drop targets (`make check-targets`), the four-state simulation (`make four-state`), the scan shift through every chain of the final netlists (`make scan-shift`) and the clock-phase simulation on the final netlists (`make clock-phase-netlist`). It takes several hours. `make handoff` builds what is missing and collects the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, the crossing report and the integration notes in `build/handoff/`, with a manifest of sizes and hashes. It refuses a crossing report that was not timed on the netlists and SPEF it hands off. `flow/scripts/flat_hold.tcl` lists the flat hold misses that delay at a top-level pin could mend, with the setup at SS there; the ECO stage that would insert that delay is not built, and the third pass needed none (all 24 crossings non-negative).
 
 Other targets: `make cases` regenerates the bench vectors from the model, `make flat-lane-pins` prints the hold that the crossings inside each lane lose at the top (the specification's clock budget), `make lane-final` and `make stacker-final` run one level to GDS, and `make clock-phase` runs the deliverable-2 simulation on the RTL.
