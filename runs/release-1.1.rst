@@ -3,6 +3,10 @@ Release 1.1 run
 
 Release 1.1 carries the recovered lane (``runs/lane-area.rst``), the bridge's sequence bit (``runs/post-freeze-rtl.rst``, Bridge acknowledge after hresetn) and flat timing that judges each session's worst slack with the lane's own exceptions applied. It was built in a fresh clone with an empty ``build/`` at eight threads.
 
+.. image:: release-1.1-stacker.png
+   :alt: the top of the 1.1 release run, routed
+
+
 How the run went
 ----------------
 
@@ -54,7 +58,7 @@ The first round read func setup -113.2 ps and hold -6.5 ps on its extraction and
     eco vt: before, setup -129.7 ps, hold -40.9 ps
     eco vt: pass 1, 100 endpoints under 15 ps, 165 cells to SLVT, setup -107.0 ps, hold -40.9 ps
 
-``signoff run signoff/stacker.toml --record`` on the final layout failed two checks and passed the others that had ended when this record was written (drc, lvs, equiv, crossings, clocks, ir, routing, gatesim and bench among them)::
+``signoff run signoff/stacker.toml --record`` on the final layout failed two checks, and every other check that had ended when this record was written passed (lvs, equiv, crossings, routing and bench among them). Its drc had not ended then, so the run's verdict line is not recorded::
 
     FAIL  electrical   7 of 13 items passed
     FAIL  slack        38 of 45 items passed
@@ -81,4 +85,4 @@ The first round read func setup -113.2 ps and hold -6.5 ps on its extraction and
 
 Flat timing of the same netlists and extraction (``make flat-timing``, with the lane's exceptions applied) reads the same paths: func setup -61.1 ps at SS (29 endpoints, all from ``u_clocks/rst_f``), func hold -40.9 ps at FF (17 endpoints, all hclk registers of ``u_ahb``). Its crossing figures are all non-negative except clk_f to clk_q setup at SS, -44.9 ps (``u_clocks/rst_f`` to ``lane_rst_n[0]``), and the lowest crossing hold at FF is +19.3 ps, clk_q to clk_h inside lane 4 (``u_canceller/toggle_q`` to ``toggle_h``), against +34.9 ps in release 1.0. No lane path is among the failing endpoints.
 
-The misses stand in ``signoff/pending`` (``stacker:slack``, ``stacker:electrical``, ``flat-timing``). They were found after six hours of the session, so no repair was tried on this layout. The repairs they point to are a round that mends the ``rst_f`` paths after the trunk is routed again, on its extraction, and hclk leaf buffers placed at their sinks. ``signoff run --release`` on the top was started beside the recorded run and fails the same checks. ``make handoff`` and the project's other own checks were not run on this layout, and release 1.1 is not made.
+The misses stand in ``signoff/pending`` (``stacker:slack``, ``stacker:electrical``, ``flat-timing``). They were found after six hours of the session, so no repair was tried on this layout. The repairs they point to are a round that mends the ``rst_f`` paths after the trunk is routed again, on its extraction, and hclk leaf buffers placed at their sinks. ``signoff run --release`` on the top was started beside the recorded run and fails the same checks. ``make scan-shift`` and ``make clock-phase-netlist`` on the final netlists passed (``SCAN SHIFT PASS``, 18 chains, 3,526 shift cycles; ``CLOCK PHASE PASS``, 6,689 clk_f edges and 1,645 frames, 0 errors). Because the top's sign-off failed, make stopped before ``make own-checks``: ``make check-targets`` and ``make handoff`` were not run on this layout, and release 1.1 is not made.
