@@ -5,7 +5,7 @@
 # RAM clocks of its pair and one level of leaf buffers or cloned clock gates over the top's
 # registers of its strip, so that top registers and lane pins see the same number of stages.
 # clk_f takes one root buffer and one level of leaves, the dividers sit on the clk_f mux itself,
-# and only hclk is left to the tree builder.
+# and hclk takes repeaters along its root wire and one level of leaves.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -429,25 +429,63 @@ set leaves [add_leaves clk_f_dac $leaf_master $clk_f_trunk $dac_sinks $::leaf_si
 incr leaves [add_leaves clk_f $leaf_master $clk_f_trunk $other_sinks $::leaf_size]
 puts "trunk: clk_f [llength $sinks] sinks, dividers on the mux, $leaves leaf buffers"
 
-# hclk repeaters
-# The hclk mux stands at the hclk pin on the west edge and the AHB registers at 300 to 400 um, so
-# the mux drove 360 um of root wire into the first tree buffer (683 ps of slew in the second pass).
-# The root wire gets a repeater every 80 um or less towards the registers' centre; the tree
-# builder starts from the last one.
+# hclk repeaters and leaves
+# The hclk mux stands at the hclk pin on the west edge and most hclk registers at 320 to 360 um,
+# so the mux drove 360 um of root wire into the first tree buffer (683 ps of slew in the second
+# pass). The root wire gets a repeater every 80 um or less, the last one at the centre of those
+# registers' leaf buffers.
+# The placer puts the AHB slave's write-data registers beside the hwdata pins at the west edge,
+# and the tree builder, given both groups, left the leaf buffers of those registers at x = 228 um,
+# 190 um from them (487.6 ps of clock pin slew at FF in the 1.1 release run). The tree is built
+# by hand like clk_f's: the sinks are split into regions wherever two neighbours along x lie more
+# than 80 um apart, and each region's groups of at most 24 registers and 40 um get a leaf buffer
+# at their centre. The largest region's leaves hang on the root wire's last repeater. Every other
+# region's leaves hang on a branch buffer at the centre of its leaves, fed from the repeater (or the mux) nearest
+# to it, with BUFx2 at the branch's input until its registers clock no earlier than the largest
+# region's at SS and FF, so that hclk keeps one insertion delay (skew target 80 ps).
 set hclk_root [$block findNet hclk_root]
 set hclk_sinks [take_sinks $hclk_root]
-lassign [group_centre $hclk_sinks] hclk_sink_x hclk_sink_y
+set hclk_regions {}
+set region {}
+set last_x ""
+foreach point [lsort -real -index 1 [lmap iterm $hclk_sinks {list $iterm {*}[sink_position $iterm]}]] {
+  lassign $point iterm x
+  if {$last_x ne "" && $x - $last_x > 80.0} {
+    lappend hclk_regions $region
+    set region {}
+  }
+  lappend region $iterm
+  set last_x $x
+}
+lappend hclk_regions $region
+set main_region [lindex [lsort -integer -decreasing -index 0 [lmap r $hclk_regions {list [llength $r] $r}]] 0 1]
+# the centre of a region's leaf buffers, so that their wires from it come out about even
+proc leaf_centre {region} {
+  set xs {}
+  set ys {}
+  foreach group [split_groups $region $::leaf_size $::leaf_span] {
+    lassign [group_centre $group] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+lassign [leaf_centre $main_region] hclk_sink_x hclk_sink_y
 set hclk_mux_out [$hclk_mux findITerm Y]
 lassign [centre [$hclk_mux getBBox]] hclk_mux_x hclk_mux_y
-set steps [expr {int(ceil((abs($hclk_sink_x - $hclk_mux_x) + abs($hclk_sink_y - $hclk_mux_y)) / 80.0))}]
+# the nets along the root wire and the place of each one's driver
+set hclk_chain [list [list [$hclk_mux_out getNet] $hclk_mux_x $hclk_mux_y]]
+# the last repeater stands at the centre of the largest region's leaves
+set steps [expr {int(ceil((abs($hclk_sink_x - $hclk_mux_x) + abs($hclk_sink_y - $hclk_mux_y)) / 80.0)) + 1}]
 if {$steps > 1} {
   $hclk_mux_out disconnect
   set hclk_net [odb::dbNet_create $block hclk_mux_out]
   $hclk_net setSigType CLOCK
   lappend ::clock_nets $hclk_net
   $hclk_mux_out connect $hclk_net
+  set hclk_chain [list [list $hclk_net $hclk_mux_x $hclk_mux_y]]
   for {set step 1} {$step < $steps} {incr step} {
-    set fraction [expr {double($step) / $steps}]
+    set fraction [expr {double($step) / ($steps - 1)}]
     set repeater [odb::dbInst_create $block $trunk_master hclk_repeat_$step]
     [$repeater findITerm A] connect $hclk_net
     if {$step == $steps - 1} {
@@ -470,12 +508,117 @@ if {$steps > 1} {
     }
     place_at $repeater $x $y
     lappend trunk_insts $repeater
+    lappend hclk_chain [list $hclk_net $x $y]
   }
 }
-foreach iterm $hclk_sinks {
-  $iterm connect $hclk_root
+set hclk_leaves [add_leaves hclk $leaf_master $hclk_root $main_region $::leaf_size]
+set hclk_branches {}
+set branch 0
+foreach region $hclk_regions {
+  if {$region eq $main_region} continue
+  lassign [leaf_centre $region] x y
+  set nearest [lindex [lsort -real -index 0 [lmap link $hclk_chain {
+    list [expr {abs([lindex $link 1] - $x) + abs([lindex $link 2] - $y)}] [lindex $link 0]}]] 0 1]
+  set output [add_buffer hclk_branch_$branch $trunk_master $x $y $nearest]
+  set inst [$block findInst hclk_branch_$branch]
+  lappend trunk_insts $inst
+  dict set hclk_branches $branch [list $inst [lmap iterm $region {[$iterm getInst] getName}]]
+  incr hclk_leaves [add_leaves hclk_branch_$branch $leaf_master $output $region $::leaf_size]
+  incr branch
 }
-puts "trunk: hclk root wire in $steps pieces to the registers' centre at [format {%.1f %.1f} $hclk_sink_x $hclk_sink_y] um"
+puts "trunk: hclk [llength $hclk_sinks] sinks in [llength $hclk_regions] regions, root wire in $steps pieces to\
+  [format {%.1f %.1f} $hclk_sink_x $hclk_sink_y] um, $hclk_leaves leaf buffers, [dict size $hclk_branches] branches"
+
+# branch delays
+# The placement's wire estimate times the tree, with M5's resistance on clock nets as set above.
+if {[dict size $hclk_branches]} {
+  set_propagated_clock [get_clocks hclk]
+  estimate_parasitics -placement
+  set main_names {}
+  foreach iterm $main_region {
+    dict set main_names [[$iterm getInst] getName] 1
+  }
+  set delay_master [$db findMaster BUFx2_ASAP7_75t_SL]
+  proc hclk_region_means {names} {
+    lassign [::clock_arrival::measure hclk] - pins -
+    set sums {}
+    dict for {pin corners} $pins {
+      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+      foreach {key wanted} [list main [dict exists $::main_names_ $name] region [expr {$name in $names}]] {
+        if {!$wanted} continue
+        foreach corner {SS FF} {
+          dict lappend sums $key $corner [dict get $corners $corner]
+        }
+      }
+    }
+    set means {}
+    foreach key {main region} {
+      foreach corner {SS FF} {
+        set values [dict get $sums $key $corner]
+        dict set means $key $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+      }
+    }
+    return $means
+  }
+  set ::main_names_ $main_names
+  # The largest region's delay is mostly wire and a BUFx2's mostly cell, so the two scale apart
+  # between SS and FF; the branch keeps the count of BUFx2 that leaves the smaller gap at the
+  # worse of the two corners.
+  proc hclk_gap {means} {
+    return [expr {max(abs([dict get $means main SS] - [dict get $means region SS]),
+                      abs([dict get $means main FF] - [dict get $means region FF]))}]
+  }
+  proc hclk_report {branch count means} {
+    puts [format "trunk: hclk_branch_%d with %d BUFx2, registers at SS %.1f ps, FF %.1f ps (largest region SS %.1f, FF %.1f)" \
+      $branch $count [dict get $means region SS] [dict get $means region FF] [dict get $means main SS] [dict get $means main FF]]
+  }
+  dict for {branch entry} $hclk_branches {
+    lassign $entry inst names
+    set count 0
+    set means [hclk_region_means $names]
+    hclk_report $branch $count $means
+    while {[dict get $means region SS] < [dict get $means main SS] || [dict get $means region FF] < [dict get $means main FF]} {
+      if {$count == 12} {
+        error "trunk: hclk_branch_$branch still early behind 12 BUFx2"
+      }
+      # one more BUFx2 between the branch buffer and its input net, beside the branch buffer
+      incr count
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      set delay [odb::dbInst_create $block $delay_master hclk_branch_${branch}_delay_$count]
+      set output [odb::dbNet_create $block hclk_branch_${branch}_delay_$count]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $output
+      $input disconnect
+      $input connect $output
+      lassign [$inst getLocation] x y
+      $delay setLocation [expr {$x - $count * [dbu 0.65]}] $y
+      $delay setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set previous $means
+      set means [hclk_region_means $names]
+      hclk_report $branch $count $means
+      if {[hclk_gap $means] > [hclk_gap $previous]} {
+        # the last one is taken out again
+        $input disconnect
+        $input connect $net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        incr count -1
+        estimate_parasitics -placement
+        set means $previous
+        puts "trunk: hclk_branch_$branch back to $count BUFx2"
+        break
+      }
+      lappend ::clock_nets $output
+      lappend trunk_insts $delay
+    }
+    if {[hclk_gap $means] > 40.0} {
+      error [format "trunk: hclk_branch_%d registers %.1f ps from the largest region's" $branch [hclk_gap $means]]
+    }
+  }
+}
 
 foreach inst [$block getInsts] {
   if {[regexp {^clk_[fhq]_(trunk|tap|lanes)} [$inst getName]] && ![string match *_leaf_* [$inst getName]]} {
@@ -505,11 +648,6 @@ foreach net [concat $::clock_nets $root_nets] {
 }
 puts "trunk: [llength $::clock_nets] hand-built clock nets held"
 
-# hclk, a slow asynchronous domain at the west end, is left to the tree builder
-# Its long-wire repair is left out, since it would buffer the held trunk nets too.
-clock_tree_synthesis -clk_nets hclk_root -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -dont_use_dummy_load
 
 # The trunk keeps the default width. With a rule of twice the width and spacing on the trunk,
 # tap and branch nets, the global router dropped one rule after each round of 50 congestion
