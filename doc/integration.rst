@@ -379,7 +379,7 @@ The uncertainties are the jitter and margin that the SoC's clock must stay withi
      - 220 to 230 ps
      -
 
-The DAC port registers clock on leaves of their own, about 60 ps before the other clk_f registers, for the port's timing against the ``clk_f`` pin. hclk's root runs through four repeaters from the ``hclk`` pin on the west edge to the AHB registers.
+The DAC port registers clock on leaves of their own, about 60 ps before the other clk_f registers, for the port's timing against the ``clk_f`` pin. hclk's root runs through repeaters from the ``hclk`` pin on the west edge to the AHB slave's registers at 320 to 360 um, and the slave's write-data registers beside the ``hwdata`` pins take a branch of their own from it, delayed to clock with the others.
 
 Resets
 ------

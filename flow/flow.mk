@@ -276,12 +276,13 @@ build/stacker/5_eco_round.odb: build/stacker/5_eco_shorts.odb build/stacker/5_ec
 stacker-eco-round: build/stacker/5_eco_round.odb
 .PHONY: stacker-eco-round
 
-build/stacker/eco_vt.stamp: flow/scripts/eco_vt.tcl flow/scripts/eco_edits.tcl flow/scripts/libraries.tcl sdc/stacker_func.sdc FORCE
+build/stacker/eco_vt.stamp: flow/scripts/eco_vt.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl flow/scripts/routing_layers.tcl \
+  flow/scripts/libraries.tcl sdc/stacker_func.sdc FORCE
 	$(stamp)
 build/stacker/5_eco_round.spef: build/stacker/5_eco_round.odb flow/scripts/extract.tcl
 	INPUT=build/stacker/5_eco_round.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_round_extract)
 build/stacker/5_eco_vt.odb: build/stacker/5_eco_round.odb build/stacker/5_eco_round.spef build/stacker/eco_vt.stamp
-	$(call openroad,stacker,eco_vt,5_eco_vt)
+	$(call openroad_routed,stacker,eco_vt,5_eco_vt,build/stacker/5_eco_vt.odb)
 stacker-eco-vt: build/stacker/5_eco_vt.odb
 .PHONY: stacker-eco-vt
 
