@@ -93,6 +93,24 @@ proc sink_position {iterm} {
   return [centre [[$iterm getInst] getBBox]]
 }
 
+# A leaf group (one with a span) whose box overlaps a RAM is split further. In the 1.1 and 1.2 release runs the leaf
+# clk_h_leaf_64 held registers on both sides of u_cal1/u_ram, and its wire round the RAM gave
+# 117.8 ps of clock pin slew at TT (limit 60) and the latest clk_h top registers (426.9 ps).
+set ::ram_boxes {}
+proc spans_ram {xs ys} {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::ram_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sinks are split at the median of the longer side until each group has at most `size`, which
 # keeps the groups compact and their counts even.
 proc split_groups {sinks size {span 1e9}} {
@@ -104,7 +122,7 @@ proc split_groups {sinks size {span 1e9}} {
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $size && max($width, $height) <= $span} {
+  if {[llength $sinks] <= $size && max($width, $height) <= $span && ($span >= 1e9 || ![spans_ram $xs $ys])} {
     return [list $sinks]
   }
   set index [expr {$width >= $height ? 1 : 2}]
@@ -238,6 +256,8 @@ set ram_north 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] ne "lane"} {
     set ram_north [expr {max($ram_north, [um [[$inst getBBox] yMax]])}]
+    set box [$inst getBBox]
+    lappend ::ram_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
 if {$trunk_y < $ram_north + 1.0} {
