@@ -8,7 +8,7 @@ These notes give what the block expects from the SoC and what was measured on it
 Runs
 ----
 
-Every figure below names the run that it comes from. The release layout is that of the release run at commit a449733, one ``make signoff`` from a clean checkout that gave SIGNOFF PASS on the lane (26 checks) and on the top (runs/signoff-stacker.rst), and whose flat timing passed the 59 figures that the check judged then (``runs/crossings.rst``). That check did not judge each session's worst slack, which read -74.9 ps of func setup at SS and -8.0 ps of func hold at FF without the lane's own exceptions, and its failing paths were not named, so the release layout is not shown to meet flat timing. The 1.1 release run (commit 0b8667e, ``runs/release-1.1.rst``) gives SIGNOFF PASS on the lane but fails the top's slack and electrical checks, with flat timing at -61.1 ps of func setup at SS and -40.9 ps of func hold at FF, so its layout is not handed off and the figures below stay those of release 1.0. Its top differs from the earlier release run at commit f93d5d6 only in the second ECO round and the step after it: the clk_h and clk_q trunk routed again on M6 and M7, delay buffers on the two u_clocks clk_f leaves and the two clk_f reset registers, and 34 cells of late setup paths swapped to SLVT. No pin moved. The pin tables, the port slacks, the scan chains, the power and IR-drop figures and the hand-off sizes below are those of the run at commit f93d5d6, and the clock insertion table is from the third pass (commit f03b467), as each caption says; they were not taken again on the release layout. Its signal pins stand where they stood in the first routed pass (commit b264bde). Only the supply straps have grown, from 229.8 um to 234.1 um, because the core now reaches 16 rows higher to hold the stream input buffers between the lanes and the north edge, under their pins.
+Every figure below names the run that it comes from. The release layout is that of the release run at commit a449733, one ``make signoff`` from a clean checkout that gave SIGNOFF PASS on the lane (26 checks) and on the top (runs/signoff-stacker.rst), and whose flat timing passed the 59 figures that the check judged then (``runs/crossings.rst``). That check did not judge each session's worst slack, which read -74.9 ps of func setup at SS and -8.0 ps of func hold at FF without the lane's own exceptions, and its failing paths were not named, so the release layout is not shown to meet flat timing. The 1.1 release run (commit 0b8667e, ``runs/release-1.1.rst``) failed the top's slack and electrical checks. The 1.2 release run (commit 77cc2e1, ``runs/release-1.2.rst``) gives SIGNOFF PASS on the lane and passes the top's slack and electrical checks, but its top fails the clocks check (clock pin slew at TT on 12 clk_h registers) and flat timing misses 2 of 71 figures, so its layout is not handed off either and the figures below stay those of release 1.0 unless a row names the 1.2 run. Its top differs from the earlier release run at commit f93d5d6 only in the second ECO round and the step after it: the clk_h and clk_q trunk routed again on M6 and M7, delay buffers on the two u_clocks clk_f leaves and the two clk_f reset registers, and 34 cells of late setup paths swapped to SLVT. No pin moved. The pin tables, the port slacks, the scan chains, the power and IR-drop figures and the hand-off sizes below are those of the run at commit f93d5d6, and the clock insertion table is from the third pass (commit f03b467), as each caption says; they were not taken again on the release layout. Its signal pins stand where they stood in the first routed pass (commit b264bde). Only the supply straps have grown, from 229.8 um to 234.1 um, because the core now reaches 16 rows higher to hold the stream input buffers between the lanes and the north edge, under their pins.
 
 .. list-table::
    :header-rows: 1
@@ -581,14 +581,17 @@ What was run
      - clk_h and clk_q rise in every lane on the clk_f edge of ``dac_frame``, 6,689 clk_f edges and 1,645 frames, 0 errors
      - top, third pass (commit 6d22925)
    * - ``signoff run`` on the lane, and with ``--release``
-     - SIGNOFF PASS, 26 checks, and 27 with ``--release`` (runs/release-1.1.rst)
-     - 1.1 release run (commit 0b8667e)
+     - SIGNOFF PASS, 26 checks, and 27 with ``--release`` (runs/release-1.2.rst)
+     - 1.2 release run (lane inputs as at commit 77cc2e1)
    * - ``signoff run`` on the top
-     - SIGNOFF FAIL on slack (setup -61.1 ps at SS at ``u_clocks/rst_f``, hold -40.9 ps at FF on hclk registers) and electrical (hclk clock pin slew 487.6 ps at FF) (runs/release-1.1.rst)
-     - 1.1 release run (commit 0b8667e)
+     - SIGNOFF FAIL on clocks only: 12 clk_h register pins at 117.8 ps of clock slew at TT against 60 ps, behind one leaf whose registers lie on both sides of a RAM; slack (setup +18.3 ps, hold +5.2 ps) and electrical pass (runs/release-1.2.rst)
+     - 1.2 release run (commit 77cc2e1)
    * - flat timing of both levels (``make flat-timing``) with the lane's exceptions and the worst slack of each session judged
-     - func setup -61.1 ps at SS and func hold -40.9 ps at FF, on the same paths as the top's sign-off; clk_f to clk_q setup at SS -44.9 ps, the other 23 crossing figures non-negative (runs/release-1.1.rst)
-     - 1.1 release run (commit 0b8667e)
+     - 69 of 71 figures pass, all 24 crossing figures non-negative; misses: clk_h insertion at the top flops 426.9 ps at SS (420 ps), and func hold -5.0 ps at FF at the port ``scan_out[16]``, where the flat session takes the port budget from a mean over lane and top registers (+63.6 ps in the top's own timing) (runs/release-1.2.rst)
+     - 1.2 release run (commit 77cc2e1)
+   * - scan shift, four-state reset and clock phase on the final netlists; ``make check-targets``
+     - SCAN SHIFT PASS (18 chains, 3,526 shift cycles), FOUR STATE PASS, CLOCK PHASE PASS (6,689 clk_f edges, 0 errors); check-targets 0 of 5 failed
+     - 1.2 release run (commit 77cc2e1)
 
 The following were not run:
 

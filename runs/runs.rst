@@ -358,3 +358,25 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
      - 0
      -
      - release-1.1.rst
+   * - 1.2 release run, lane
+     - lane
+     - c8cde17 (lane inputs as at 77cc2e1)
+     - signoff run, SIGNOFF PASS, 26 checks; ``--release`` PASS, 27 checks; the same figures as the recovered lane
+     - +271
+     - 0
+     - +9.0
+     -
+     - 0
+     - 4,947
+     - release-1.2.rst
+   * - 1.2 release run, top
+     - stacker
+     - 77cc2e1
+     - signoff run, FAIL on clocks only (clock pin slew 117.8 ps at TT on 12 pins of one clk_h leaf); flat timing 69 of 71 figures; scan shift, four-state, clock phase and check-targets pass
+     - +18.3
+     - 0
+     - +5.2
+     - 2,318
+     - 0
+     - 9,512
+     - release-1.2.rst
