@@ -82,7 +82,7 @@ Top: sign-off
 
 The twelve pins hang on ``clk_h_leaf_64``, a leaf whose group holds registers west of and above ``u_cal1/u_ram`` (x = 184 to 193 um) and registers east of it (x = 210 to 213 um), so that its wire runs round the RAM. The second round's slew rule reads 62 ps at SS against the TT limit and made the leaf a BUFx16f for 119.5 ps, but a larger driver does not mend a long wire. The same leaf gives the flat clk_h insertion miss below. In the first sign-off of this run, stopped for the stale pending rows, clocks had also failed on the same pins; the 1.1 release run's top did not reach that check's verdict before it was recorded.
 
-Commit 821525d splits any leaf group whose box overlaps a RAM at the clock-tree stage (``split_groups`` in ``flow/scripts/stacker_trunk.tcl``). On this run's placement it gives clk_h 133 leaf buffers and 17 branches (123 and 16 before), and the three registers west of the RAM their own leaf, ``clk_h_leaf_71`` at x = 184.2 um. That stage was run alone, in a trial on the placed database; no layout has been routed with it, so the top is not signed off. ``--release`` on the top was not let run to its verdict before the session ended.
+Commit 821525d splits any leaf group whose box overlaps a RAM at the clock-tree stage (``split_groups`` in ``flow/scripts/stacker_trunk.tcl``). On this run's placement it gives clk_h 133 leaf buffers and 17 branches (123 and 16 before), and the three registers west of the RAM their own leaf, ``clk_h_leaf_71`` at x = 184.2 um. That stage was run alone, in a trial on the placed database; no layout has been routed with it, so the top is not signed off. ``signoff run --release`` on the top, run beside it, failed clocks on the same pins; its other checks had not all ended when this record was written, so its verdict line is not recorded.
 
 Flat timing and the project's own checks
 ----------------------------------------
