@@ -225,7 +225,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/klayout.lyt $(4)
 	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/6_gds.log 2>&1 || { tail -20 build/$(1)/6_gds.log; exit 1; }
 
-build/$(1)/6_final.png: build/$(1)/6_final.def flow/scripts/layout_picture.py
+build/$(1)/6_final.png: build/$(1)/6_final.def build/$(1)/report.stamp
 	klayout -zz -r flow/scripts/layout_picture.py -rd definition=build/$(1)/6_final.def -rd width=900 \
 	  -rd picture=$$@ -rd lefs="$(CELL_LEFS) $(3)" > /dev/null
 
@@ -247,7 +247,7 @@ $(eval $(call layout_stages,stacker,flow/scripts/stacker_trunk.tcl flow/scripts/
 build/lane/lane_round.stamp: flow/scripts/lane_round.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl flow/scripts/lane_crossing_margin.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/libraries.tcl sdc/lane_func.sdc sdc/lane_shift.sdc FORCE
 	$(stamp)
-build/lane/5_eco.spef: build/lane/5_eco.odb flow/scripts/extract.tcl
+build/lane/5_eco.spef: build/lane/5_eco.odb build/lane/eco.stamp
 	INPUT=build/lane/5_eco.odb OUTPUT=$@ $(call openroad,lane,extract,5_eco_extract)
 build/lane/5_eco_round.odb: build/lane/5_eco.odb build/lane/5_eco.spef build/lane/lane_round.stamp
 	MODE=func $(call openroad,lane,lane_round,5_eco_round_func)
@@ -268,7 +268,7 @@ build/stacker/5_eco_shorts.odb: build/stacker/5_eco.odb build/stacker/eco_shorts
 stacker-eco-shorts: build/stacker/5_eco_shorts.odb
 .PHONY: stacker-eco-shorts
 
-build/stacker/5_eco.spef: build/stacker/5_eco_shorts.odb flow/scripts/extract.tcl
+build/stacker/5_eco.spef: build/stacker/5_eco_shorts.odb build/stacker/eco.stamp
 	INPUT=build/stacker/5_eco_shorts.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_extract)
 build/stacker/5_eco_round.odb: build/stacker/5_eco_shorts.odb build/stacker/5_eco.spef build/stacker/eco_round.stamp
 	MODE=func $(call openroad,stacker,eco_round,5_eco_round_func)
@@ -279,7 +279,7 @@ stacker-eco-round: build/stacker/5_eco_round.odb
 build/stacker/eco_vt.stamp: flow/scripts/eco_vt.tcl flow/scripts/eco_edits.tcl flow/scripts/eco_resume.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/libraries.tcl sdc/stacker_func.sdc FORCE
 	$(stamp)
-build/stacker/5_eco_round.spef: build/stacker/5_eco_round.odb flow/scripts/extract.tcl
+build/stacker/5_eco_round.spef: build/stacker/5_eco_round.odb build/stacker/eco_round.stamp
 	INPUT=build/stacker/5_eco_round.odb OUTPUT=$@ $(call openroad,stacker,extract,5_eco_round_extract)
 build/stacker/5_eco_vt.odb: build/stacker/5_eco_round.odb build/stacker/5_eco_round.spef build/stacker/eco_vt.stamp
 	$(call openroad_routed,stacker,eco_vt,5_eco_vt,build/stacker/5_eco_vt.odb)
