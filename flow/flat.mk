@@ -5,6 +5,9 @@ FLAT_TOP_V ?= build/stacker/6_final.v
 FLAT_LANE_V ?= build/lane/6_final.v
 FLAT_TOP_SPEF ?= build/stacker/6_final.spef
 FLAT_LANE_SPEF ?= build/lane/6_final.spef
+# the effective SDC of the top's sign-off, mode/corner/effective.sdc, whose reference pins the flat
+# sessions take for the port budgets
+FLAT_REFERENCE ?= build/signoff/stacker/timing
 FLAT_THREADS ?= 2
 FLAT_OUT ?= build/flat
 
@@ -13,6 +16,7 @@ FLAT_RESULTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_OUT)/$(mo
 .PHONY: flat-timing flat-report
 
 # The sessions always run, two at a time, since the inputs can be switched on the command line.
+# They read the top's sign-off (FLAT_REFERENCE), so they run after it.
 flat-timing: $(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	@mkdir -p $(FLAT_OUT)
 	rm -f $(FLAT_RESULTS) $(FLAT_OUT)/crossings.rst $(FLAT_OUT)/clock_targets.txt
@@ -26,6 +30,7 @@ flat-report:
 $(FLAT_RESULTS): $(FLAT_OUT)/%.json:
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) RESULT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  TOP_V=$(FLAT_TOP_V) LANE_V=$(FLAT_LANE_V) TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  REFERENCE_SDC=$(FLAT_REFERENCE)/$(firstword $(subst _, ,$*))/$(lastword $(subst _, ,$*))/effective.sdc \
 	  sta -no_init -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
 	  || { tail -20 $(FLAT_OUT)/$*.log; exit 1; }
 

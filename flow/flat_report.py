@@ -1130,6 +1130,10 @@ def write_crossings(report, results, rows, sessions, exception_rows, multicycles
 
     # worst slack of every session
     text += ["Worst slack of each session", "---------------------------", ""]
+    text += paragraph("Paths to and from ports are timed against the port budgets of the top's own sign-off: "
+                      "each session sets them against the reference pin that the top's sign-off chose for "
+                      "that mode and corner, not against the mean over the lane and top registers of the flat "
+                      "design.")
     judged = [(mode, corner, check) for mode, corner in SESSIONS for check in ("setup", "hold")]
     unmeasured = [key for key in judged if key not in sessions or sessions[key][0] == "no paths"]
     below = [key for key in judged if key not in unmeasured and sessions[key][0] < 0]

@@ -1,9 +1,32 @@
 # the stacker flat at one corner: kit and RAM Liberty, both netlists with the lane module in
 # place of its timing view, both SPEFs, and the mode's constraints on the propagated tree with the
 # lane's exceptions in every lane instance
-# Sourced with mode and corner set and TOP_V, LANE_V, TOP_SPEF, LANE_SPEF and FLOW_HOME in the
-# environment.
+# Sourced with mode and corner set and TOP_V, LANE_V, TOP_SPEF, LANE_SPEF, REFERENCE_SDC and
+# FLOW_HOME in the environment.
 set sdc_file sdc/stacker_${mode}.sdc
+
+# the reference pins of the top's sign-off, read first (see the constraints below)
+set reference_sdc $::env(REFERENCE_SDC)
+if {![file readable $reference_sdc]} {
+  error "flat: no $reference_sdc, the effective SDC of the top's sign-off for $mode at $corner"
+}
+set channel [open $reference_sdc]
+set reference_text [read $channel]
+close $channel
+set reference_pins [dict create]
+foreach line [split $reference_text "\n"] {
+  if {![string match "*-reference_pin*" $line]} {
+    continue
+  }
+  if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+          $line -> clock pin]} {
+    error "flat: $reference_sdc: cannot read the reference pin of '$line'"
+  }
+  if {[dict exists $reference_pins $clock] && [dict get $reference_pins $clock] ne $pin} {
+    error "flat: $reference_sdc gives $clock two reference pins, [dict get $reference_pins $clock] and $pin"
+  }
+  dict set reference_pins $clock $pin
+}
 
 # kit and RAM liberty of the corner
 # The kit's suppression file calls openroad's suppress_message, which sta lacks.
@@ -52,9 +75,37 @@ set unannotated_names [lrange [lmap line [split $annotation "\n"] {
 }] 0 19]
 set loaded [clock seconds]
 
-# constraints, with port budgets from the propagated tree
+# constraints, with the port budgets of the top's own sign-off
+# The SDC sets each clock's port budgets against the register nearest the mean arrival of the
+# registers it finds (at_mean_arrival). Flat, those would be the lane registers as well as the
+# top's, whose clock arrives later inside the lanes, so the budgets would move away from the ones
+# that the top is signed off and handed off with. The session takes instead the reference
+# pin of each clock from the effective SDC that the top's sign-off wrote for this mode and corner
+# (REFERENCE_SDC), and reads the SDC with each at_mean_arrival call replaced by that pin.
 set ::clock_tree_built 1
-source $sdc_file
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+set replaced 0
+foreach call [regexp -all -inline {\[at_mean_arrival [^\]]+\]} $sdc_text] {
+  if {![regexp {^\[at_mean_arrival (\w+)\]$} $call -> clock]} {
+    error "flat: $sdc_file calls '$call', which names no single clock"
+  }
+  if {![dict exists $reference_pins $clock]} {
+    error "flat: $reference_sdc sets no port budget of $clock against a reference pin"
+  }
+  set pin [dict get $reference_pins $clock]
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    error "flat: the reference pin $pin of $clock is not one pin of the flat netlist"
+  }
+  set sdc_text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $sdc_text]
+  puts "flat: port budgets of $clock against $pin, as in $reference_sdc"
+  incr replaced
+}
+if {!$replaced} {
+  error "flat: $sdc_file calls at_mean_arrival nowhere, so no port reference was taken from $reference_sdc"
+}
+eval $sdc_text
 set_propagated_clock [all_clocks]
 
 # the lane's exceptions in every lane instance
