@@ -3,12 +3,12 @@ Integration notes
 
 The stacker is a hard block of the radio SoC, which carries eight of them, one per fiber. It takes eight antenna streams and their loop-back monitor streams on clk_q, drives one 4.5 GS/s DAC with four 12-bit samples per clk_f cycle, and is configured over AHB-Lite. Its eight ``lane`` partitions are hardened once and placed eight times inside the top, so the SoC top owner integrates the ``stacker`` views only. The ``lane`` views are delivered because the stacker's GDS, netlist and SPEF refer to them.
 
-These notes give what the block expects from the SoC and what was measured on its layout. Both levels give SIGNOFF PASS in the 1.0 release run (README), and what the sign-off and the project's own checks miss stands in ``signoff/pending``.
+These notes give what the block expects from the SoC and what was measured on its layout. Both levels give SIGNOFF PASS in the 1.3 release run (README), and flat timing across the hierarchy passes all of its figures; what the sign-off or the project's own checks miss would stand in ``signoff/pending``, which is empty.
 
 Runs
 ----
 
-Every figure below names the run that it comes from. The release layout is that of the release run at commit a449733, one ``make signoff`` from a clean checkout that gave SIGNOFF PASS on the lane (26 checks) and on the top (runs/signoff-stacker.rst), and whose flat timing passed the 59 figures that the check judged then (``runs/crossings.rst``). That check did not judge each session's worst slack, which read -74.9 ps of func setup at SS and -8.0 ps of func hold at FF without the lane's own exceptions, and its failing paths were not named, so the release layout is not shown to meet flat timing. The 1.1 release run (commit 0b8667e, ``runs/release-1.1.rst``) failed the top's slack and electrical checks. The 1.2 release run (commit 77cc2e1, ``runs/release-1.2.rst``) gives SIGNOFF PASS on the lane and passes the top's slack and electrical checks, but its top fails the clocks check (clock pin slew at TT on 12 clk_h registers) and flat timing misses 2 of 71 figures, so its layout is not handed off either and the figures below stay those of release 1.0 unless a row names the 1.2 run. Its top differs from the earlier release run at commit f93d5d6 only in the second ECO round and the step after it: the clk_h and clk_q trunk routed again on M6 and M7, delay buffers on the two u_clocks clk_f leaves and the two clk_f reset registers, and 34 cells of late setup paths swapped to SLVT. No pin moved. The pin tables, the port slacks, the scan chains, the power and IR-drop figures and the hand-off sizes below are those of the run at commit f93d5d6, and the clock insertion table is from the third pass (commit f03b467), as each caption says; they were not taken again on the release layout. Its signal pins stand where they stood in the first routed pass (commit b264bde). Only the supply straps have grown, from 229.8 um to 234.1 um, because the core now reaches 16 rows higher to hold the stream input buffers between the lanes and the north edge, under their pins.
+Every figure below names the run that it comes from. The release layout is that of the 1.3 release run (``runs/release-1.3.rst``), built from stage inputs as at commit 3118f55, the lane at eight threads and the top at twelve, and signed off at commit 0ccaefa: SIGNOFF PASS on the lane (26 checks, 27 with ``--release``) and on the top (28 checks), and flat timing passing all 71 of its figures, the worst setup and hold of every session among them (``runs/crossings.rst``). Its lane is the layout of the 1.2 release run, and its top that run's placement with the clock tree built again, routed and taken through the ECO stages. Release 1.0 (commit a449733) was signed off on both levels too, but its flat timing did not judge each session's worst slack; the 1.1 and 1.2 release runs failed the top's sign-off. The signal pins stand where they stood in the first routed pass (commit b264bde), and the supply straps are 234.1 um long, since the core reaches 16 rows higher than in that pass to hold the stream input buffers between the lanes and the north edge, under their pins.
 
 .. list-table::
    :header-rows: 1
@@ -16,26 +16,20 @@ Every figure below names the run that it comes from. The release layout is that 
    * - run
      - what it is
      - where its figures come from
-   * - release run (commit a449733)
-     - both levels from a clean checkout through ``make signoff``, with the routed trunk and the threshold-voltage step; SIGNOFF PASS on both
-     - ``runs/signoff.csv``, ``runs/crossings.rst`` (flat timing: 59 figures pass, worst slack of each session not judged)
-   * - earlier release run (commit f93d5d6)
-     - both levels from a clean checkout through ``make signoff``; SIGNOFF PASS on both; the same lane and pins
-     - ``build/signoff/*/report.json`` and the sign-off timing, ``build/stacker/6_final.def``, ``make scan-shift``, ``make handoff``
-   * - top, third pass (commit 6d22925)
-     - top routed through its ECO stage with the lane of its third sign-off; SIGNOFF FAIL, with electrical (1 slew pin at SS) and clocks (clk_f port skew) open
-     - ``build/signoff/stacker/report.json``, ``make flat-timing`` (clock insertion), ``make four-state scan-shift clock-phase-netlist``
-   * - lane, third sign-off (commit 6d22925)
-     - lane routed, ECO with the crossing margin for flat timing, SIGNOFF PASS
-     - ``build/signoff/lane/report.json``
+   * - 1.3 release run (stage inputs as at commit 3118f55, signed off at 0ccaefa)
+     - both levels to GDS, ``signoff run`` on each, the project's own checks and ``make handoff``; SIGNOFF PASS on both
+     - ``runs/signoff.csv``, ``runs/crossings.rst``, ``runs/release-1.3.rst``, the sign-off's timing (``build/signoff/stacker/timing/MODE/CORNER/sta.tsv``) and power, ``build/stacker/6_final.def``, ``build/*/scan_chains.txt``, ``build/handoff/manifest.tsv``
+   * - release 1.0 run (commit a449733)
+     - both levels from a clean checkout through ``make signoff``; SIGNOFF PASS on both, flat timing's worst slack of each session not judged
+     - ``runs/signoff-stacker.rst``
    * - first routed pass (commit b264bde)
      - top routed, final files made from ``5_route.odb``, with the lane signed off at commit 24c767d
-     - only the comparison of pin positions above
+     - only the pin positions above
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels in ``build/handoff/`` and writes ``manifest.tsv`` there, with the name, size in bytes and SHA-256 of every file. A view that is missing is built first through the flow, an empty one stops it, and so does a crossing report that was not timed on the netlists and SPEF being handed off. ``make handoff THREADS=4`` was run once, in the clean checkout of the run at commit f93d5d6 after its ``make signoff``, and wrote the three timing views of the top and 20 files; their sizes follow. It was not run on the release layout of commit a449733.
+``make handoff`` collects the views of both levels in ``build/handoff/`` and writes ``manifest.tsv`` there, with the name, size in bytes and SHA-256 of every file. A view that is missing is built first through the flow, an empty one stops it, and so does a crossing report that was not timed on the netlists and SPEF being handed off. ``make handoff THREADS=3`` was run in the clone of the 1.3 release run after its sign-off and own checks, and wrote the three timing views of the top and the LEF, and 20 files; their sizes follow.
 
 .. list-table::
    :header-rows: 1
@@ -59,46 +53,46 @@ Hand-off views
    * - ``integration.rst``
      - these notes
 
-.. list-table:: Hand-off files of the run at commit f93d5d6 (``build/handoff/manifest.tsv``)
+.. list-table:: Hand-off files of the 1.3 release run (``build/handoff/manifest.tsv``)
    :header-rows: 1
 
    * - file
      - bytes
    * - ``lane.gds``
-     - 55,629,766
+     - 55,362,284
    * - ``lane.lef``
      - 72,381
    * - ``lane_SS.lib``, ``lane_TT.lib``, ``lane_FF.lib``
-     - 355,886, 355,431, 355,033
+     - 355,901, 355,446, 355,001
    * - ``lane.v``
-     - 7,188,989
+     - 7,151,169
    * - ``lane.spef``
-     - 61,999,981
+     - 61,535,045
    * - ``lane_func.sdc``, ``lane_shift.sdc``
-     - 205,004, 384,211
+     - 205,586, 384,211
    * - ``stacker.gds``
-     - 169,632,700
+     - 169,900,646
    * - ``stacker.lef``
      - 118,315
    * - ``stacker_SS.lib``, ``stacker_TT.lib``, ``stacker_FF.lib``
-     - 198,562, 198,178, 197,994
+     - 198,614, 198,254, 198,023
    * - ``stacker.v``
-     - 12,222,281
+     - 12,210,875
    * - ``stacker.spef``
-     - 131,212,252
+     - 131,792,771
    * - ``stacker_func.sdc``, ``stacker_shift.sdc``
-     - 329,613, 867,361
+     - 337,537, 874,584
    * - ``crossings.rst``
-     - 10,938
-   * - ``integration.rst``
-     - 19,381
+     - 13,924
+
+The twentieth file is these notes.
 
 Pins
 ----
 
 Stream pins are on the north edge above their lanes, the DAC port with ``clk_f`` and ``rst_n`` at the south centre, AHB-Lite on the west edge and the test pins on the east edge.
 
-The tables below are written by ``flow/scripts/pin_table.py`` from ``build/stacker/6_final.def`` (sha256 9b64da50cf3d) of the earlier release run (commit f93d5d6). The die is 497.72 x 240.57 um. Positions are x from the west edge for the north and south edges, and y from the south edge for the west and east edges.
+The tables below are written by ``flow/scripts/pin_table.py`` from ``build/stacker/6_final.def`` (sha256 7097faa12563) of the 1.3 release run. The die is 497.72 x 240.57 um. Positions are x from the west edge for the north and south edges, and y from the south edge for the west and east edges.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -340,7 +334,7 @@ Clocks
 
 The uncertainties are the jitter and margin that the SoC's clock must stay within. The constraints give every clock a 50% duty cycle and no source latency, so the SoC's latency to each pin adds to the insertion figures below. clk_h and clk_q are made inside the block by the dividers and leave it only as the phase of ``dac_frame``, which is high in the clk_f cycle that begins at the edge on which both divided clocks rise.
 
-.. list-table:: Clock insertion from the pin, functional mode, third pass (commit 6d22925), make flat-timing
+.. list-table:: Clock insertion from the pin, functional mode, 1.3 release run, make flat-timing
    :header-rows: 1
 
    * - clock
@@ -350,36 +344,36 @@ The uncertainties are the jitter and margin that the SoC's clock must stay withi
      - target at SS
    * - clk_f
      - top, without the dividers and the 50 DAC port registers
-     - 80 to 211 ps
-     - 49 to 181 ps
+     - 144 to 199 ps
+     - 85 to 158 ps
      - 350 ps
    * - clk_h
      - top
-     - 375 to 447 ps
-     - 254 to 315 ps
-     - 420 ps (missed)
+     - 345 to 405 ps
+     - 225 to 277 ps
+     - 420 ps
    * - clk_h
      - lanes
-     - 462 to 536 ps
-     - 312 to 372 ps
+     - 435 to 496 ps
+     - 285 to 333 ps
      - 700 ps
    * - clk_q
      - top
-     - 375 to 429 ps
-     - 246 to 298 ps
-     - 420 ps (missed)
+     - 373 to 416 ps
+     - 240 to 283 ps
+     - 420 ps
    * - clk_q
      - lanes
-     - 521 to 581 ps
-     - 334 to 388 ps
+     - 521 to 609 ps
+     - 329 to 400 ps
      - 700 ps
    * - hclk
      - top
-     - 317 to 327 ps
-     - 220 to 230 ps
+     - 276 to 288 ps
+     - 177 to 198 ps
      -
 
-The DAC port registers clock on leaves of their own, about 60 ps before the other clk_f registers, for the port's timing against the ``clk_f`` pin. hclk's root runs through repeaters from the ``hclk`` pin on the west edge to the AHB slave's registers at 320 to 360 um, and the slave's write-data registers beside the ``hwdata`` pins take a branch of their own from it, delayed to clock with the others.
+The DAC port registers clock on leaves of their own, ahead of the other clk_f registers, for the port's timing against the ``clk_f`` pin. hclk's root runs through repeaters from the ``hclk`` pin on the west edge to the AHB slave's registers at 320 to 360 um, and the slave's write-data registers beside the ``hwdata`` pins take a branch of their own from it, delayed to clock with the others.
 
 Resets
 ------
@@ -412,27 +406,27 @@ DAC port
 
 ``dac_data[47:0]``, ``dac_frame`` and ``dac_sync`` are timed against the ``clk_f`` pin, not against the clock inside the block. The converter's capture window is 578 ps of the 888.9 ps period (65%), which the constraints give as an output delay of 578 ps with a minimum of 0 ps, and ``dac_sync`` has the same window as an input.
 
-.. list-table:: DAC port slack, functional mode, earlier release run (commit f93d5d6), sign-off timing
+.. list-table:: DAC port slack, functional mode, 1.3 release run, sign-off timing
    :header-rows: 1
 
    * - path
      - setup at SS
      - hold at FF
    * - register to ``dac_data``, ``dac_frame``
-     - +32.3 ps (``dac_data[30]``), +40.1 ps on ``dac_frame``
-     - +94.6 ps (``dac_data[12]``)
+     - +16.7 ps (``dac_data[45]``), +47.6 ps on ``dac_frame``
+     - +87.5 ps (``dac_data[27]``)
    * - ``dac_sync`` to the sync flop
-     - +141.3 ps
-     - +19.8 ps
+     - +140.2 ps
+     - +20.8 ps
 
 ``dac_sync`` aligns the frame to the converter. A pulse captured while the datapath is in reset forces the dividers to their common rising edge four clk_f edges after the capture edge, and ``dac_frame`` is high in the clk_f cycle that begins there. A pulse outside the reset changes no clock. It sets the sticky flag ``SYNC_STATUS.misaligned`` unless the dividers rise four clk_f edges after its capture edge, and the converter must then assert ``rst_n`` and repeat the pulse, since realigning running clocks would cut a clk_q cycle short.
 
 Stream ports and AHB-Lite
 -------------------------
 
-The stream and AHB budgets are not taken against the pin. They are referenced to the clock at a register near the mean insertion of that clock in the block, so the SoC must launch and capture these ports with a clock that is balanced to the block's registers.
+The stream and AHB budgets are not taken against the pin. They are referenced to the clock at a register near the mean insertion of that clock in the block (at each corner, the register that the sign-off chose), so the SoC must launch and capture these ports with a clock that is balanced to the block's registers.
 
-.. list-table:: Port budgets and slack, functional mode, earlier release run (commit f93d5d6), sign-off timing
+.. list-table:: Port budgets and slack, functional mode, 1.3 release run, sign-off timing (each endpoint's worst path in ``sta.tsv``)
    :header-rows: 1
 
    * - ports
@@ -441,25 +435,25 @@ The stream and AHB budgets are not taken against the pin. They are referenced to
      - worst setup slack at SS
      - worst hold slack at FF
    * - ``ant_tdata``, ``ant_tvalid``, ``mon_tdata``, ``mon_tvalid`` (in)
-     - clk_q, mean insertion 409 ps at SS
+     - clk_q, 392 ps at SS at the reference register
      - 1.6 ns
-     - +1191.8 ps
-     - +74.2 ps
+     - +1171.0 ps
+     - +77.4 ps
    * - ``ant_tready``, ``mon_tready`` (out)
      - clk_q
      - 1.6 ns
-     - +1464.2 ps from the lane reset registers (``lane_rst_n``), and +708.4 ps from ``u_clocks/rst_f`` on clk_f, whose paths the constraints bound at 3.5 ns instead
-     - +68.5 ps
+     - +1471.7 ps from the lane reset registers (``lane_rst_n``), and +556.8 ps from ``u_clocks/rst_f`` on clk_f, whose paths the constraints bound at 3.5 ns instead
+     - +117.6 ps
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready``, ``hresetn`` (in)
-     - hclk, mean insertion 314 ps at SS
+     - hclk, 279 ps at SS at the reference register
      - 2.0 ns
-     - +2070.2 ps
-     - not reported, since the worst hold path of each endpoint starts at a register
+     - +2082.3 ps
+     - +51.4 ps (``hwdata[0]``), over the 4 endpoints whose worst hold path starts at one of these ports
    * - ``hreadyout``, ``hrdata``, ``hresp`` (out)
      - hclk
      - 2.0 ns
-     - +2279.2 ps
-     - +195.2 ps
+     - +2294.9 ps
+     - +194.5 ps
 
 The sign-off also timed the TT corner, where every slack of the two tables above lies between its figures at SS and FF.
 
@@ -486,7 +480,7 @@ Test
 
 Both pins are static in each mode. A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not among the constrained modes and its timing was not analysed. There are 18 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 2k and 2k+1 run through lane k, and chains 16 and 17 through the top's own registers. The scan flops are SDFH cells with inverting outputs, so a chain inverts where it ends on a QN output. A chain that passes from one clock tree to another does so through a DLLx1 lockup latch.
 
-.. list-table:: Scan chains, earlier release run (commit f93d5d6), build/lane/scan_chains.txt and build/stacker/scan_chains.txt
+.. list-table:: Scan chains, 1.3 release run, build/lane/scan_chains.txt and build/stacker/scan_chains.txt
    :header-rows: 1
 
    * - chains
@@ -502,49 +496,49 @@ Both pins are static in each mode. A capture cycle (``test_mode`` 1, ``scan_en``
      - 0
      - no
    * - 16
-     - 3,195
+     - 3,197
      - 2 (clk_f to clk_h, clk_h to clk_q)
      - yes
    * - 17
-     - 3,195
+     - 3,198
      - 1 (clk_q to hclk)
      - yes
 
-The two top chains, 3,195 flops each, set the shift length. ``make scan-shift`` traces the inversion of each chain in the netlist and measures it in simulation, and both agree with the table. In the release run it shifted a pattern through all 18 chains of the final netlists (``build/stacker/6_final.v`` and ``build/lane/6_final.v``) in 3,523 shift cycles, with no mismatch (SCAN SHIFT PASS). In shift mode the scan ports have 4.0 ns of scan_clk outside, in and out, and the tester must hold the functional inputs.
+The two top chains, 3,197 and 3,198 flops, set the shift length. ``make scan-shift`` traces the inversion of each chain in the netlist and measures it in simulation, and both agree with the table. In the 1.3 release run it shifted a pattern through all 18 chains of the final netlists (``build/stacker/6_final.v`` and ``build/lane/6_final.v``) in 3,526 shift cycles, with no mismatch (SCAN SHIFT PASS). In shift mode the scan ports have 4.0 ns of scan_clk outside, in and out, and the tester must hold the functional inputs.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, analysed at 0.63 V (the SS corner). The SoC feeds the top's M9 mesh through the 23 VDD and 23 VSS straps listed with the pins, which the sign-off's static IR-drop analysis takes as ideal sources. The limit of 3% per rail is shared as 1% inside a lane and 2% from the feed points to the lane pins, since the two drops add.
 
-.. list-table:: Power and static IR drop (estimates), workload run, functional mode at SS, earlier release run (commit f93d5d6)
+.. list-table:: Power and static IR drop (estimates), workload run, functional mode at SS, 1.3 release run
    :header-rows: 1
 
    * - figure
      - value
    * - block power
-     - 79.6 mW
+     - 79.0 mW
    * - one lane
-     - 3.39 mW
+     - 3.30 mW
    * - one fakeram_256x64
      - 4.89 mW (0.89 mW from its Liberty and 4 mW from the specification)
    * - one fakeregfile_128x64
      - 4.64 mW (1.64 mW from its Liberty and 3 mW from the specification)
    * - the eight RAMs together
-     - 38.1 mW (with the eight lanes, the 65.2 mW of macro power in the sign-off report)
+     - 38.1 mW (with the eight lanes, the 64.5 mW of macro power in the sign-off report)
    * - static drop in the top, VDD and VSS
-     - 1.13% and 1.06% (limit 2%), worst at ``u_corr2/u_ram``
+     - 1.130% and 1.067% (limit 2%), worst at ``u_corr2/u_ram``
    * - static drop in a lane, VDD and VSS
-     - 0.108% and 0.109% (limit 1%)
+     - 0.106% and 0.108% (limit 1%)
    * - sum of the two levels, VDD and VSS
-     - 1.24% and 1.17% (limit 3%)
+     - 1.235% and 1.174% (limit 3%)
 
 Estimates
 ---------
 
 The kit's RAMs come with a typical timing view only, which the constraints derate by 10% each way at every corner. The following figures rest on it and are estimates:
 
-- every path that starts or ends at a RAM pin. The RAM enables are driven from clk_q registers, and none of the 24 worst crossing paths in the crossing report of the release run starts or ends at a RAM pin. Its worst clk_f to clk_q paths run from u_clocks registers to bridge registers, with +218.1 ps of setup slack at SS and +41.9 ps of hold slack at FF (release run, commit a449733).
+- every path that starts or ends at a RAM pin. The RAM enables are driven from clk_q registers, and none of the 24 worst crossing paths in the crossing report of the 1.3 release run starts or ends at a RAM pin. Its worst clk_f to clk_q paths run from u_clocks registers to bridge registers, with +77.2 ps of setup slack at SS and +99.7 ps of hold slack at FF.
 - the RAM arcs inside ``stacker_SS.lib``, ``stacker_TT.lib`` and ``stacker_FF.lib``, although no port path passes through a RAM
 - the RAMs' power and so the block power and IR drop above, which take the RAMs' power from their Liberty and the specification's figures, not from a characterised view
 
@@ -559,44 +553,37 @@ What was run
    * - check
      - result
      - run
-   * - ``signoff run`` on the lane
-     - SIGNOFF PASS, 27 checks
-     - lane, third sign-off (commit 6d22925)
-   * - ``signoff run`` on the top
-     - SIGNOFF FAIL: electrical and clocks open, routing, drc and lvs failed only on their stale pending rows, 24 checks pass (runs/signoff-stacker.rst)
-     - top, third pass (commit 6d22925)
-   * - ``signoff run`` on the top
-     - SIGNOFF FAIL on slack only: setup -22.2 ps at SS and hold -1.6 ps at FF, all at ``u_clocks/rst_f`` (runs/signoff-stacker.rst)
-     - top, third pass with its second ECO (commit f03b467)
-   * - flat timing of both levels (``make flat-timing``), func and shift at SS and FF
-     - all 24 crossing figures non-negative; top insertion of clk_h and clk_q and clk_f skew missed (``crossings.rst``)
-     - top, third pass (commit 6d22925)
-   * - scan shift through all 18 chains (``make scan-shift``)
-     - SCAN SHIFT PASS
-     - top, third pass (commit 6d22925)
-   * - four-state reset simulation (``make four-state``)
-     - pass
-     - top, third pass (commit 6d22925)
-   * - clock phase after reset on the final netlists (``make clock-phase-netlist``)
-     - clk_h and clk_q rise in every lane on the clk_f edge of ``dac_frame``, 6,689 clk_f edges and 1,645 frames, 0 errors
-     - top, third pass (commit 6d22925)
    * - ``signoff run`` on the lane, and with ``--release``
-     - SIGNOFF PASS, 26 checks, and 27 with ``--release`` (runs/release-1.2.rst)
-     - 1.2 release run (lane inputs as at commit 77cc2e1)
+     - SIGNOFF PASS, 26 checks, and 27 with ``--release``
+     - 1.3 release run (the lane of the 1.2 release run)
    * - ``signoff run`` on the top
-     - SIGNOFF FAIL on clocks only: 12 clk_h register pins at 117.8 ps of clock slew at TT against 60 ps, behind one leaf whose registers lie on both sides of a RAM; slack (setup +18.3 ps, hold +5.2 ps) and electrical pass (runs/release-1.2.rst)
-     - 1.2 release run (commit 77cc2e1)
-   * - flat timing of both levels (``make flat-timing``) with the lane's exceptions and the worst slack of each session judged
-     - 69 of 71 figures pass, all 24 crossing figures non-negative; misses: clk_h insertion at the top flops 426.9 ps at SS (420 ps), and func hold -5.0 ps at FF at the port ``scan_out[16]``, where the flat session takes the port budget from a mean over lane and top registers (+63.6 ps in the top's own timing) (runs/release-1.2.rst)
-     - 1.2 release run (commit 77cc2e1)
-   * - scan shift, four-state reset and clock phase on the final netlists; ``make check-targets``
-     - SCAN SHIFT PASS (18 chains, 3,526 shift cycles), FOUR STATE PASS, CLOCK PHASE PASS (6,689 clk_f edges, 0 errors); check-targets 0 of 5 failed
-     - 1.2 release run (commit 77cc2e1)
+     - SIGNOFF PASS, 28 checks: setup +16.7 ps at SS, hold +5.2 ps at FF, clock pin slew at TT at most 37.6 ps
+     - 1.3 release run
+   * - ``signoff run --release`` on the top
+     - every check that had ended when these notes were written passed; its verdict is not recorded
+     - 1.3 release run
+   * - flat timing of both levels (``make flat-timing``), func and shift at SS and FF, with the lane's exceptions, the ports against the reference pins of the top's sign-off, and the worst slack of each session judged
+     - all 71 figures pass: every session's worst setup and hold non-negative (func +16.7 / +5.2 ps, shift +4,386.0 / +5.2 ps), all 24 crossing figures non-negative, insertion and skew within their targets (``crossings.rst``)
+     - 1.3 release run
+   * - scan shift through all 18 chains (``make scan-shift``)
+     - SCAN SHIFT PASS, 3,526 shift cycles, 0 failing
+     - 1.3 release run
+   * - four-state reset simulation (``make four-state``)
+     - FOUR STATE PASS
+     - 1.3 release run
+   * - clock phase after reset on the final netlists (``make clock-phase-netlist``)
+     - CLOCK PHASE PASS: clk_h and clk_q rise in every lane on the clk_f edge of ``dac_frame``, 6,689 clk_f edges and 1,645 frames, 0 errors
+     - 1.3 release run
+   * - utilisation, channels, SLVT share, latency and IR drop (``make check-targets``)
+     - 0 of 5 failed: lane 56.77%, channels at most 10.368 um with no cell, SLVT 4.17%, 12 clk_q cycles, 1.235% and 1.174%
+     - 1.3 release run
+   * - ``make handoff``
+     - 20 files with sizes and hashes
+     - 1.3 release run
 
 The following were not run:
 
-- ``make handoff`` from a clean checkout, and ``make signoff`` from a clean checkout: the third pass was built step by step, with the top's stages up to routing run against the lane's views of its second ECO round and marked current afterwards
-- ``signoff run --release`` on the top
+- ``make signoff`` from an empty build folder: the 1.3 release run kept the lane and the top through placement from the build folder of the 1.2 release run, since the content of their inputs had not changed
 - the TT corner in flat timing
 - timing of a capture cycle (``test_mode`` 1, ``scan_en`` 0)
 - dynamic IR drop and electromigration limits

@@ -319,7 +319,7 @@ Clock budget
 
 The clk_f domain at the top is small (dividers, gearbox, DAC registers, sync input, reset logic) and is placed beside the clk_f pin. The top's clock distribution is built by ``flow/scripts/stacker_trunk.tcl`` rather than by the tree builder, because the builder balances neither gated branches nor a lane pin against a register, and its trees below the first trunk put three buffer levels under every top register.
 
-clk_h and clk_q are built as a matched pair with the same cells at the same places, 6 um apart. Each leaves its test mux into a root buffer beside the mux, which drives a balanced tree on one row of the spine 10 um below the lanes: two quarters, four pairs and eight taps, one tap under each lane's clock pins. The tap drives its lane's pin and, for clk_q, the RAMs of its strip. The top's registers are split into strips by the nearest tap and, within a strip, into groups of at most 24 by position. Each group has one leaf buffer at its centre, and at most ten leaves hang on a branch buffer that the pair drives, so that a top register sees the same number of stages (root, quarter, pair, branch, leaf) wherever it lies. The clock gate of each tap-adaptation engine is copied once for every group of its registers, and each copy takes a leaf buffer's place. The trunk is routed at the default width, since the global router did not finish with a rule of twice the width and spacing on it. The detailed router left its nets on M4 and M5 at up to 1.6 times their span, so the top's second ECO round routes every clk_h and clk_q net from the test mux down to the leaves, gate copies, taps and RAM pins again on M6 and M7 (12 ohm/um against 20), in a global route of those nets alone. clk_f takes one root buffer beside its mux and one level of leaf buffers, the 50 DAC port registers in leaves of their own, and the two divider flops hang on the mux output. The second ECO round measures the clk_f arrivals on a full extraction and delays what clocks early. The clk_f registers whose paths reach the tready outputs (``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync``), found through those ports, hang on the clk_f root buffer through BUFx2 of their own, added one at a time until they stand within 40 ps of the clk_f mean (the port skew is 44 ps) and within 76 ps of the latest clk_f register. The leaves whose registers clock more than 40 ps before the mean (those of the u_clocks registers beside the root buffer, whose partners in the gearbox lie 140 um away) take BUFx2 on their input by the same rule. The DAC port registers and the dividers are left out, as in the skew figure. On the layouts of release 1.0 (commit a449733) and of the 1.1 release run the rule gives four buffers to each reset register and three to each of the two u_clocks leaves. Any clock leaf whose sinks read more than 62 ps of slew at SS takes the next larger buffer, since the 60 ps limit at TT stands at about 64 ps at SS. hclk's root runs from the mux at the west pin through repeaters at most 80 um apart, the last at the centre of the leaf buffers of the largest group of hclk registers (the AHB slave's, at 320 to 360 um). The hclk registers are split into regions wherever two neighbours along x lie more than 80 um apart, and each region's registers take leaf buffers by the rule below. A smaller region (the slave's write-data registers, which the placer puts beside the hwdata pins at the west edge) hangs on a branch buffer at the centre of its leaves, fed from the repeater or mux nearest to it, behind BUFx2 added one at a time at the clock-tree stage until its registers' mean arrival lies as near that of the largest region as BUFx2 steps allow at the worse of SS and FF, so that hclk keeps one insertion delay. Each quarter drives its two pair buffers, which carry the register branches and RAM buffers, and two lane-pair buffers beside them, which carry only the taps of two lanes, so that both clocks reach every lane pin through the same four cells with the same loads (at the clock-tree stage of the third pass the eight lane pins of each clock lie within 1.3 ps, clk_q 4 ps after clk_h). A leaf buffer or gate copy takes at most 24 (gate copies 16) registers within 40 um.
+clk_h and clk_q are built as a matched pair with the same cells at the same places, 6 um apart. Each leaves its test mux into a root buffer beside the mux, which drives a balanced tree on one row of the spine 10 um below the lanes: two quarters, four pairs and eight taps, one tap under each lane's clock pins. The tap drives its lane's pin and, for clk_q, the RAMs of its strip. The top's registers are split into strips by the nearest tap and, within a strip, into groups of at most 24 by position; a group whose box overlaps a RAM is split again, so that no leaf wire runs round a RAM. Each group has one leaf buffer at its centre, and at most ten leaves hang on a branch buffer that the pair drives, so that a top register sees the same number of stages (root, quarter, pair, branch, leaf) wherever it lies. The clock gate of each tap-adaptation engine is copied once for every group of its registers, and each copy takes a leaf buffer's place. The trunk is routed at the default width, since the global router did not finish with a rule of twice the width and spacing on it. The detailed router left its nets on M4 and M5 at up to 1.6 times their span, so the top's second ECO round routes every clk_h and clk_q net from the test mux down to the leaves, gate copies, taps and RAM pins again on M6 and M7 (12 ohm/um against 20), in a global route of those nets alone. clk_f takes one root buffer beside its mux and one level of leaf buffers, the 50 DAC port registers in leaves of their own, and the two divider flops hang on the mux output. The second ECO round measures the clk_f arrivals on a full extraction and delays what clocks early. The clk_f registers whose paths reach the tready outputs (``u_clocks/rst_f`` and ``u_clocks/u_rst_sync/rst_n_sync``), found through those ports, hang on the clk_f root buffer through BUFx2 of their own, added one at a time until they stand within 40 ps of the clk_f mean (the port skew is 44 ps) and within 76 ps of the latest clk_f register. The leaves whose registers clock more than 40 ps before the mean (those of the u_clocks registers beside the root buffer, whose partners in the gearbox lie 140 um away) take BUFx2 on their input by the same rule. The DAC port registers and the dividers are left out, as in the skew figure. On the layouts of release 1.0 (commit a449733) and of the 1.1 release run the rule gives four buffers to each reset register and three to each of the two u_clocks leaves. Any clock leaf whose sinks read more than 62 ps of slew at SS takes the next larger buffer, since the 60 ps limit at TT stands at about 64 ps at SS. hclk's root runs from the mux at the west pin through repeaters at most 80 um apart, the last at the centre of the leaf buffers of the largest group of hclk registers (the AHB slave's, at 320 to 360 um). The hclk registers are split into regions wherever two neighbours along x lie more than 80 um apart, and each region's registers take leaf buffers by the rule below. A smaller region (the slave's write-data registers, which the placer puts beside the hwdata pins at the west edge) hangs on a branch buffer at the centre of its leaves, fed from the repeater or mux nearest to it, behind BUFx2 added one at a time at the clock-tree stage until its registers' mean arrival lies as near that of the largest region as BUFx2 steps allow at the worse of SS and FF, so that hclk keeps one insertion delay. Each quarter drives its two pair buffers, which carry the register branches and RAM buffers, and two lane-pair buffers beside them, which carry only the taps of two lanes, so that both clocks reach every lane pin through the same four cells with the same loads (at the clock-tree stage of the third pass the eight lane pins of each clock lie within 1.3 ps, clk_q 4 ps after clk_h). A leaf buffer or gate copy takes at most 24 (gate copies 16) registers within 40 um.
 
 .. list-table:: Insertion budget at SS, in ps, with the clock-tree stage's figures at SS and FF
    :header-rows: 1

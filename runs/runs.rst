@@ -380,3 +380,25 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
      - 0
      - 9,512
      - release-1.2.rst
+   * - 1.3 release run, lane
+     - lane
+     - 3118f55 (the lane of the 1.2 release run, inputs as at c8cde17)
+     - signoff run, SIGNOFF PASS, 26 checks; ``--release`` PASS, 27 checks
+     - +271
+     - 0
+     - +9.0
+     -
+     - 0
+     - 4,947
+     - release-1.3.rst
+   * - 1.3 release run, top
+     - stacker
+     - 3118f55 (signed off at 0ccaefa)
+     - signoff run, SIGNOFF PASS, 28 checks; flat timing all 71 figures; scan shift, four-state, clock phase and check-targets pass; hand-off
+     - +16.7
+     - 0
+     - +5.2
+     - 2,670
+     - 0
+     - 9,533
+     - release-1.3.rst

@@ -18,16 +18,16 @@ lane,wire_length_um,202894
 stacker,bench_dac_samples_per_cycle,4
 stacker,bench_latency_q_cycles,12
 stacker,bench_stall_cycles,0
-stacker,cell_area_um2,9511.96
+stacker,cell_area_um2,9533.41
 stacker,core_area_um2,114084
 stacker,die_area_um2,119736
 stacker,excepted_endpoints,264
 stacker,exceptions,14
-stacker,hold_slack_ns,0.005232
+stacker,hold_slack_ns,0.005175
 stacker,max_delays_ns,3.5
 stacker,period_ns,0.8889
-stacker,power_mw,78.899
-stacker,setup_slack_ns,0.018297
+stacker,power_mw,79.031
+stacker,setup_slack_ns,0.016698
 stacker,synth_cells,74260
-stacker,timed_endpoints,24153
-stacker,wire_length_um,758701
+stacker,timed_endpoints,24165
+stacker,wire_length_um,758793
