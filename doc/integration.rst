@@ -8,7 +8,7 @@ These notes give what the block expects from the SoC and what was measured on it
 Runs
 ----
 
-Every figure below names the run that it comes from. The release layout is that of the 1.3 release run (``runs/release-1.3.rst``), built from stage inputs as at commit 3118f55, the lane at eight threads and the top at twelve, and signed off at commit 0ccaefa: SIGNOFF PASS on the lane (26 checks, 27 with ``--release``) and on the top (28 checks), and flat timing passing all 71 of its figures, the worst setup and hold of every session among them (``runs/crossings.rst``). Its lane is the layout of the 1.2 release run, and its top that run's placement with the clock tree built again, routed and taken through the ECO stages. Release 1.0 (commit a449733) was signed off on both levels too, but its flat timing did not judge each session's worst slack; the 1.1 and 1.2 release runs failed the top's sign-off. The signal pins stand where they stood in the first routed pass (commit b264bde), and the supply straps are 234.1 um long, since the core reaches 16 rows higher than in that pass to hold the stream input buffers between the lanes and the north edge, under their pins.
+Every figure below names the run that it comes from. The release layout is that of the 1.3 release run (``runs/release-1.3.rst``), built from stage inputs as at commit 3118f55, the lane at eight threads and the top at twelve, and signed off at commit 0ccaefa: SIGNOFF PASS on the lane (26 checks, 27 with ``--release``) and on the top (28 checks, 29 with ``--release``), and flat timing passing all 71 of its figures, the worst setup and hold of every session among them (``runs/crossings.rst``). Its lane is the layout of the 1.2 release run, and its top that run's placement with the clock tree built again, routed and taken through the ECO stages. Release 1.0 (commit a449733) was signed off on both levels too, but its flat timing did not judge each session's worst slack; the 1.1 and 1.2 release runs failed the top's sign-off. The signal pins stand where they stood in the first routed pass (commit b264bde), and the supply straps are 234.1 um long, since the core reaches 16 rows higher than in that pass to hold the stream input buffers between the lanes and the north edge, under their pins.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ Every figure below names the run that it comes from. The release layout is that 
      - ``runs/signoff-stacker.rst``
    * - first routed pass (commit b264bde)
      - top routed, final files made from ``5_route.odb``, with the lane signed off at commit 24c767d
-     - only the pin positions above
+     - only the statement that the signal pins have not moved since
 
 Hand-off views
 --------------
@@ -560,7 +560,7 @@ What was run
      - SIGNOFF PASS, 28 checks: setup +16.7 ps at SS, hold +5.2 ps at FF, clock pin slew at TT at most 37.6 ps
      - 1.3 release run
    * - ``signoff run --release`` on the top
-     - every check that had ended when these notes were written passed; its verdict is not recorded
+     - SIGNOFF PASS, 29 checks
      - 1.3 release run
    * - flat timing of both levels (``make flat-timing``), func and shift at SS and FF, with the lane's exceptions, the ports against the reference pins of the top's sign-off, and the worst slack of each session judged
      - all 71 figures pass: every session's worst setup and hold non-negative (func +16.7 / +5.2 ps, shift +4,386.0 / +5.2 ps), all 24 crossing figures non-negative, insertion and skew within their targets (``crossings.rst``)

@@ -57,7 +57,7 @@ The last step read setup -207.0 ps and hold -3.3 ps on the full extraction of th
 Top: sign-off
 -------------
 
-``signoff run signoff/stacker.toml --record`` gave ``SIGNOFF PASS stacker: 28 passed`` (not applicable: lock, frozen, antenna, rebuilt, faults, record). Setup is +16.7 ps at SS, on the DAC port (``dac_data[45]``), and hold +5.2 ps at FF; 79.03 mW in the workload at SS; static drop 1.130% on VDD and 1.067% on VSS at ``u_corr2/u_ram``. The clocks check that failed in the 1.2 run passes: the worst clock pin slew at TT is 37.6 ps (``u_adapt2/acc_i[5]``, limit 60 ps, 117.8 ps in the 1.2 run), and the DAC port registers' skew at FF is 33.2 ps against 44.4 ps. ``signoff run --release`` on the top, beside it, had passed every check that had ended when this record was written (its verdict is not recorded here).
+``signoff run signoff/stacker.toml --record`` gave ``SIGNOFF PASS stacker: 28 passed`` (not applicable: lock, frozen, antenna, rebuilt, faults, record). Setup is +16.7 ps at SS, on the DAC port (``dac_data[45]``), and hold +5.2 ps at FF; 79.03 mW in the workload at SS; static drop 1.130% on VDD and 1.067% on VSS at ``u_corr2/u_ram``. The clocks check that failed in the 1.2 run passes: the worst clock pin slew at TT is 37.6 ps (``u_adapt2/acc_i[5]``, limit 60 ps, 117.8 ps in the 1.2 run), and the DAC port registers' skew at FF is 33.2 ps against 44.4 ps. ``signoff run --release`` on the top, beside it, gave ``SIGNOFF PASS stacker: 29 passed``.
 
 Flat timing and the project's own checks
 ----------------------------------------

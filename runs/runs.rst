@@ -394,7 +394,7 @@ One row for each run that reached a stage worth recording. Slack is in ps at SS 
    * - 1.3 release run, top
      - stacker
      - 3118f55 (signed off at 0ccaefa)
-     - signoff run, SIGNOFF PASS, 28 checks; flat timing all 71 figures; scan shift, four-state, clock phase and check-targets pass; hand-off
+     - signoff run, SIGNOFF PASS, 28 checks; ``--release`` PASS, 29 checks; flat timing all 71 figures; scan shift, four-state, clock phase and check-targets pass; hand-off
      - +16.7
      - 0
      - +5.2

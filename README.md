@@ -4,7 +4,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker, release 1.3](runs/release-1.3-stacker.png)
 
-Release 1.3 is the layout of the 1.3 release run (`runs/release-1.3.rst`), built from stage inputs as at commit 3118f55, the lane at eight threads and the top at twelve, and signed off at commit 0ccaefa. Both levels give SIGNOFF PASS: `lane` with 26 checks (27 with `--release`) and `stacker` with 28 (setup +16.7 ps at SS, hold +5.2 ps at FF). Flat timing across the hierarchy passes all 71 of its figures, among them the worst setup and hold of every session, with the lane's own exceptions applied through the lane pins and the ports timed against the reference pins of the top's sign-off; the four-state simulation, the scan shift through all 18 chains, the clock-phase simulation on the final netlists and the five target checks pass, and nothing stands in `signoff/pending`. The run was made in a fresh clone with the build folder of the 1.2 release run copied in: a stage runs only when the content of its inputs changes, so the lane and the top through placement are the 1.2 run's, and the top ran again from the clock tree. `make signoff` from an empty build folder was not run for this release; at another thread count (the default is `THREADS=4`) the router gives a different layout, which has not been signed off.
+Release 1.3 is the layout of the 1.3 release run (`runs/release-1.3.rst`), built from stage inputs as at commit 3118f55, the lane at eight threads and the top at twelve, and signed off at commit 0ccaefa. Both levels give SIGNOFF PASS: `lane` with 26 checks (27 with `--release`) and `stacker` with 28 (29 with `--release`; setup +16.7 ps at SS, hold +5.2 ps at FF). Flat timing across the hierarchy passes all 71 of its figures, among them the worst setup and hold of every session, with the lane's own exceptions applied through the lane pins and the ports timed against the reference pins of the top's sign-off; the four-state simulation, the scan shift through all 18 chains, the clock-phase simulation on the final netlists and the five target checks pass, and nothing stands in `signoff/pending`. The run was made in a fresh clone with the build folder of the 1.2 release run copied in: a stage runs only when the content of its inputs changes, so the lane and the top through placement are the 1.2 run's, and the top ran again from the clock tree. `make signoff` from an empty build folder was not run for this release; at another thread count (the default is `THREADS=4`) the router gives a different layout, which has not been signed off.
 
 Release 1.0 (commit 37d5643, run ending at a449733, `runs/signoff-stacker.rst`) gave SIGNOFF PASS on both levels, but its flat timing did not judge each session's worst slack, which read -74.9 ps of func setup at SS and -8.0 ps of func hold at FF without the lane's exceptions, and it missed the lane's utilisation target (58.64% against 58%). The work since recovers the lane's area (`runs/lane-area.rst`), gives each bridge request a sequence bit so that a read in the first hclk cycle after a minimum `hresetn` returns its own data (`runs/post-freeze-rtl.rst`), and makes flat timing apply the lane's own exceptions and judge each session's worst setup and hold. The 1.1 release run (`runs/release-1.1.rst`) failed the top's slack and electrical checks, which the hand-built hclk tree and the resizing and hold repair of the top's last ECO step mend; the 1.2 release run (`runs/release-1.2.rst`) failed the top's clocks check on one clk_h leaf whose registers lay on both sides of a RAM, which the leaf split of the clock-tree stage mends. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
 
@@ -28,7 +28,7 @@ CANCEL_TAPS is 2. In the flow's count a lane synthesises to 40,911 cells and the
 | channels between lanes | at most 12 um | 10.37 um, no cells | `make check-targets`, 1.3 release run |
 | die outline | 9,056 / 119,736 um2 | 51.84 x 174.69 um / 497.72 x 240.57 um (2.07:1) | floorplans, `goals` check |
 | synthesised top cells | at most 201,000 (1.5 x 134,000) | 74,260 | `build/stacker/1_synth_cells.txt`, sign-off figure `synth_cells` |
-| top sign-off | SIGNOFF PASS | PASS, 28 checks, in the 1.3 release run (commit 0ccaefa); FAIL in the 1.2 release run (clocks) and in the 1.1 release run (slack and electrical); PASS, 28 checks, in the 1.0 release run (commit a449733) | `runs/release-1.3.rst`, `runs/release-1.2.rst`, `runs/release-1.1.rst`, `runs/signoff-stacker.rst` |
+| top sign-off | SIGNOFF PASS | PASS, 28 checks (29 with `--release`), in the 1.3 release run (commit 0ccaefa); FAIL in the 1.2 release run (clocks) and in the 1.1 release run (slack and electrical); PASS, 28 checks, in the 1.0 release run (commit a449733) | `runs/release-1.3.rst`, `runs/release-1.2.rst`, `runs/release-1.1.rst`, `runs/signoff-stacker.rst` |
 | top setup / hold, worst over modes and corners | 0 ps | +16.7 ps / +5.2 ps in the 1.3 release run (sign-off figures `setup_slack_ns`, `hold_slack_ns`); +18.3 / +5.2 ps in the 1.2 release run; +33.4 / +2.0 ps in release 1.0 | `runs/release-1.3.rst`, `runs/signoff.csv` |
 | crossings among clk_f, clk_h, clk_q, flat | all slacks at least 0 | 1.3 release run: all 24 non-negative, lowest setup clk_f to clk_q at SS +77.2 ps, lowest hold clk_q to clk_h at FF +22.4 ps | `make flat-timing`, `runs/crossings.rst` |
 | insertion at top flops, clk_f / clk_h / clk_q, SS | 350 / 420 / 420 ps | 199.1 / 404.7 / 416.4 ps, 1.3 release run; 192.6 / 426.9 (missed) / 412.4 ps in the 1.2 release run | `make flat-timing`, `runs/release-1.3.rst` |
