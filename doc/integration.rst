@@ -580,6 +580,9 @@ What was run
    * - ``make handoff``
      - 20 files with sizes and hashes
      - 1.3 release run
+   * - ``make signoff THREADS=12`` at commit e9f1d98, in the clone of the 1.3 release run
+     - no stage ran again; SIGNOFF PASS on both levels, and flat timing, check-targets, four-state, scan shift and clock phase pass, with the same figures
+     - 1.3 release run
 
 The following were not run:
 

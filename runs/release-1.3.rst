@@ -28,6 +28,9 @@ How the run went
    * - 0ccaefa
      - ``make handoff THREADS=3``
      - the top's three timing views and LEF, then the hand-off folder
+   * - e9f1d98
+     - ``make signoff THREADS=12``, in the same clone with the records landed
+     - no stage ran again; ``SIGNOFF PASS lane: 26 passed``, ``SIGNOFF PASS stacker: 28 passed``, flat timing PASS with 71 figures, check-targets 0 of 5 failed, FOUR STATE PASS, SCAN SHIFT PASS and CLOCK PHASE PASS, with the same sign-off figures (``runs/signoff.csv`` unchanged)
 
 Lane
 ----

@@ -4,7 +4,7 @@ Douala-IFS is the uplink IF stacker of an eight-antenna analog-fronthaul remote 
 
 ![routed stacker, release 1.3](runs/release-1.3-stacker.png)
 
-Release 1.3 is the layout of the 1.3 release run (`runs/release-1.3.rst`), built from stage inputs as at commit 3118f55, the lane at eight threads and the top at twelve, and signed off at commit 0ccaefa. Both levels give SIGNOFF PASS: `lane` with 26 checks (27 with `--release`) and `stacker` with 28 (29 with `--release`; setup +16.7 ps at SS, hold +5.2 ps at FF). Flat timing across the hierarchy passes all 71 of its figures, among them the worst setup and hold of every session, with the lane's own exceptions applied through the lane pins and the ports timed against the reference pins of the top's sign-off; the four-state simulation, the scan shift through all 18 chains, the clock-phase simulation on the final netlists and the five target checks pass, and nothing stands in `signoff/pending`. The run was made in a fresh clone with the build folder of the 1.2 release run copied in: a stage runs only when the content of its inputs changes, so the lane and the top through placement are the 1.2 run's, and the top ran again from the clock tree. `make signoff` from an empty build folder was not run for this release; at another thread count (the default is `THREADS=4`) the router gives a different layout, which has not been signed off.
+Release 1.3 is the layout of the 1.3 release run (`runs/release-1.3.rst`), built from stage inputs as at commit 3118f55, the lane at eight threads and the top at twelve, and signed off at commit 0ccaefa. Both levels give SIGNOFF PASS: `lane` with 26 checks (27 with `--release`) and `stacker` with 28 (29 with `--release`; setup +16.7 ps at SS, hold +5.2 ps at FF). Flat timing across the hierarchy passes all 71 of its figures, among them the worst setup and hold of every session, with the lane's own exceptions applied through the lane pins and the ports timed against the reference pins of the top's sign-off; the four-state simulation, the scan shift through all 18 chains, the clock-phase simulation on the final netlists and the five target checks pass, and nothing stands in `signoff/pending`. The run was made in a fresh clone with the build folder of the 1.2 release run copied in: a stage runs only when the content of its inputs changes, so the lane and the top through placement are the 1.2 run's, and the top ran again from the clock tree. `make signoff THREADS=12` at commit e9f1d98 in the same clone ran no stage again and gave the same verdicts and figures. `make signoff` from an empty build folder was not run for this release; at another thread count (the default is `THREADS=4`) the router gives a different layout, which has not been signed off.
 
 Release 1.0 (commit 37d5643, run ending at a449733, `runs/signoff-stacker.rst`) gave SIGNOFF PASS on both levels, but its flat timing did not judge each session's worst slack, which read -74.9 ps of func setup at SS and -8.0 ps of func hold at FF without the lane's exceptions, and it missed the lane's utilisation target (58.64% against 58%). The work since recovers the lane's area (`runs/lane-area.rst`), gives each bridge request a sequence bit so that a read in the first hclk cycle after a minimum `hresetn` returns its own data (`runs/post-freeze-rtl.rst`), and makes flat timing apply the lane's own exceptions and judge each session's worst setup and hold. The 1.1 release run (`runs/release-1.1.rst`) failed the top's slack and electrical checks, which the hand-built hclk tree and the resizing and hold repair of the top's last ECO step mend; the 1.2 release run (`runs/release-1.2.rst`) failed the top's clocks check on one clk_h leaf whose registers lay on both sides of a RAM, which the leaf split of the clock-tree stage mends. The RTL is frozen, with the outline and the post-freeze changes in `doc/spec.rst`.
 
